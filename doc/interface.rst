@@ -1,0 +1,458 @@
+Grebe-MSC interface
+===================
+
+Grebe-MSC schedules commands for one x32 GDDR7 device of four 8-bit channels.
+This document gives what is seen at the ports of the block (``grebe``) and of
+its channel partition (``grebe_channel``), and the register map behind the
+APB4 port. It is the reference for the testbench and for integration. Timing
+is counted in core cycles of ``clk`` unless command clocks are named. A
+command clock is half a core cycle.
+
+Top-level ports
+---------------
+
+Every port except ``pclk``, ``rst_n``, ``presetn`` and the APB4 group is
+synchronous to the rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.125 GHz, the 2.25 GHz command clock divided by two
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``presetn``
+     - in
+     - 1
+     - APB and configuration reset, asynchronous, active low
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - AXI4 AR handshake
+   * - ``s_axi_araddr``
+     - in
+     - 40
+     - byte address of a 128-byte line; bits 6:0 are ignored
+   * - ``s_axi_arid``
+     - in
+     - 10
+     - ARID
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - AXI4 AW handshake
+   * - ``s_axi_awaddr``
+     - in
+     - 40
+     - byte address of a 128-byte line; bits 6:0 are ignored
+   * - ``s_axi_awid``
+     - in
+     - 10
+     - AWID
+   * - ``cpl_valid``
+     - out
+     - 4
+     - one column command of channel c was issued (bit c)
+   * - ``cpl_write``
+     - out
+     - 4
+     - the command was WR (1) or RD (0)
+   * - ``cpl_prefetch``
+     - out
+     - 4
+     - the RD belongs to a prefetch
+   * - ``cpl_last``
+     - out
+     - 4
+     - the last of the line's four column commands
+   * - ``cpl_beat``
+     - out
+     - 8
+     - bits 2c+1:2c, the 32-byte beat within the line
+   * - ``cpl_id``
+     - out
+     - 40
+     - bits 10c+9:10c, the request's ARID or AWID (0 for a prefetch)
+   * - ``cpl_line``
+     - out
+     - 132
+     - bits 33c+32:33c, the line address ``addr[39:7]``
+   * - ``phy_row_valid``
+     - out
+     - 4
+     - a row command in slot 0 of this core cycle (bit c for channel c)
+   * - ``phy_row_cmd``
+     - out
+     - 8
+     - bits 2c+1:2c: 0 ACT, 1 PRE, 2 PREab, 3 REFab
+   * - ``phy_row_bank``
+     - out
+     - 16
+     - bits 4c+3:4c: bank group (high two bits) and bank; 0 for PREab and REFab
+   * - ``phy_row_addr``
+     - out
+     - 64
+     - bits 16c+15:16c: the row for ACT, else 0
+   * - ``phy_col_valid``
+     - out
+     - 4
+     - a column command in slot 1 of this core cycle
+   * - ``phy_col_write``
+     - out
+     - 4
+     - WR (1) or RD (0)
+   * - ``phy_col_bank``
+     - out
+     - 16
+     - bits 4c+3:4c: bank group and bank
+   * - ``phy_col_addr``
+     - out
+     - 24
+     - bits 6c+5:6c: the 32-byte column within the 2 KB row, line (high four
+       bits) and beat
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB4 control, on ``pclk``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - write data, byte strobes, protection (ignored)
+   * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - out
+     - 1, 32, 1
+     - APB4 response, on ``pclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37, 37
+     - scan chains: bits 8c+7:8c for channel c, bits 35:32 for the top's
+       ``clk`` chains, bit 36 for its ``pclk`` chain
+
+The unused fields of a port slice read 0 whenever its valid bit is 0.
+
+Channel partition ports
+-----------------------
+
+The partition is ``grebe_channel``, with the one parameter ``WINDOW_ENTRIES``.
+Each of its ports is driven by a flop or captured by one next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the top's reset pipeline, synchronous, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - a request for this channel; the top sends one only against a credit
+   * - ``req_kind``
+     - in
+     - 2
+     - 0 read, 1 write, 2 prefetch
+   * - ``req_map``
+     - in
+     - 1
+     - the address map that placed the request (inverted again for ``cpl_line``)
+   * - ``req_bank_group``, ``req_bank``
+     - in
+     - 2, 2
+     - bank group and bank
+   * - ``req_row``, ``req_column``
+     - in
+     - 16, 4
+     - row, and line within the row
+   * - ``req_high``
+     - in
+     - 7
+     - ``addr[39:33]``, carried for the completion only
+   * - ``req_id``, ``req_bucket``, ``req_sequence``
+     - in
+     - 10, 6, 6
+     - AXI ID, ordering bucket and its sequence number (0 for a prefetch)
+   * - ``crd_read``, ``crd_write``, ``crd_prefetch``
+     - out
+     - 1 each
+     - one credit of that kind returned in this cycle
+   * - ``ord_valid``, ``ord_write``
+     - in
+     - 4, 4
+     - retirement broadcast, one slot for each channel
+   * - ``ord_bucket``, ``ord_sequence``
+     - in
+     - 24, 24
+     - bits 6s+5:6s of slot s
+   * - ``cpl_valid``, ``cpl_write``, ``cpl_prefetch``, ``cpl_last``
+     - out
+     - 1 each
+     - column-command report, one cycle after the command leaves on ``phy_col_*``
+   * - ``cpl_beat``, ``cpl_id``
+     - out
+     - 2, 10
+     - beat and ID
+   * - ``cpl_line``
+     - out
+     - 31
+     - ``addr[39:9]``; the top adds the channel bits ``addr[8:7]``
+   * - ``cpl_bucket``, ``cpl_sequence``
+     - out
+     - 6, 6
+     - the request's bucket and sequence, for the broadcast
+   * - ``cfg_*``
+     - in
+     - see below
+     - the configuration of the register map, from the top's registers
+   * - ``sts_idle``, ``sts_write_mode``, ``sts_refresh``, ``sts_recovery``
+     - out
+     - 1 each
+     - channel holds no request and no refresh runs; write mode; a refresh
+       runs; recovery is pending or running
+   * - ``sts_prefetch_drop``
+     - out
+     - 1
+     - a prefetch was dropped at insertion in this cycle
+   * - ``phy_row_*``, ``phy_col_*``
+     - out
+     - as one slice of the top's
+     - PHY commands
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+
+The configuration inputs are ``cfg_enable``, ``cfg_refresh_enable``,
+``cfg_refresh_burst[1:0]``, ``cfg_refresh_request`` (a one-cycle pulse),
+``cfg_precharge_request`` (a one-cycle pulse), ``cfg_t_ccd_s[3:0]``,
+``cfg_t_ccd_l[3:0]``, ``cfg_t_rrd_s[3:0]``, ``cfg_t_rrd_l[3:0]``,
+``cfg_t_rtp[3:0]``, ``cfg_t_faw[5:0]``, ``cfg_t_rcd[5:0]``, ``cfg_t_rp[5:0]``,
+``cfg_t_ras[6:0]``, ``cfg_t_rc[6:0]``, ``cfg_t_wtr_s[4:0]``,
+``cfg_t_wtr_l[4:0]``, ``cfg_t_rtw[4:0]``, ``cfg_t_wr[5:0]``,
+``cfg_t_rfcab[8:0]``, ``cfg_t_refi[15:0]``, ``cfg_write_high[7:0]``,
+``cfg_write_low[7:0]``, ``cfg_write_batch[9:0]``, ``cfg_read_batch[9:0]``,
+``cfg_starve_age[7:0]``, ``cfg_write_age[7:0]`` and ``cfg_read_age[7:0]``.
+Their fields and defaults are those of the register map.
+
+Requests and credits
+--------------------
+
+The top holds, for each channel, 128 read credits, 128 write credits and 16
+prefetch credits, all full when the core leaves reset. Sending a request
+spends one credit of its kind. The channel returns a read or write credit when
+the request enters its window, from the backlog or by the bypass, and returns a
+prefetch credit when a prefetch entry leaves the window or is dropped. A read
+or write request therefore always finds room in its backlog.
+
+A prefetch is inserted only if the window has a free entry beyond the entries
+held for reads and writes. Otherwise it is dropped, ``sts_prefetch_drop`` is
+asserted for one cycle and its credit is returned. A dropped prefetch issues no
+command and gives no completion.
+
+Address map
+-----------
+
+The line address is ``addr[39:7]``. ``addr[39:33]`` lie above the device and
+are carried to the completion unchanged. Both maps place the channel at
+``addr[8:7]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - map 0 (default)
+     - map 1
+   * - channel
+     - ``addr[8:7]``
+     - ``addr[8:7]``
+   * - bank group
+     - ``addr[10:9]``
+     - ``addr[10:9]``
+   * - line within the row
+     - ``addr[14:11]``
+     - ``addr[14:11]``
+   * - bank
+     - ``addr[16:15] ^ addr[18:17]``
+     - ``addr[16:15]``
+   * - row
+     - ``addr[32:17]``
+     - ``addr[32:17]``
+
+The map in use is a working copy of ``CTRL.map_select``. It is loaded when
+``CTRL.enable`` is written from 0 to 1, and neither reset clears it. A
+request is mapped with the working copy when it is accepted, and keeps that
+map to its completion.
+
+Column commands and completions
+-------------------------------
+
+A line takes four column commands, beats 0 to 3, issued in that order on one
+open row. The completion record of a column command appears on ``cpl_*``
+exactly two cycles after the command is on ``phy_col_*``. ``cpl_last`` marks
+beat 3.
+
+Ordering
+--------
+
+Reads with the same ARID issue their column commands in acceptance order, and
+so do writes with the same AWID: every column command of a request comes
+before any of the next. Requests of different IDs, reads against writes, and
+prefetches against anything are unordered. The ID is hashed into a bucket as
+``id[5:0] ^ {2'b00, id[9:6]}``, separately for each direction, and ordering
+holds within the bucket, which is stricter than the ID. A bucket holds at most
+63 outstanding requests. A further request of that bucket waits in the intake
+register, and its ready signal is low meanwhile.
+
+Where requests meet on one line the outcome is as follows. Two requests of one
+direction and ID keep acceptance order. A read and a write, two writes of
+different IDs, and a prefetch and a write are in free order. The data path
+must therefore discard the prefetched data of a line at any WR completion for
+that line that follows the prefetch's first RD completion. This includes a WR
+between the prefetch's beats.
+
+Device timing
+-------------
+
+Row commands use slot 0 of a core cycle and column commands slot 1, one command
+clock later. The timing registers count core cycles between the grants of the
+two commands. For a row command after a column command (PRE or PREab after RD
+or WR) the slot offset costs one command clock, so the channel waits one core
+cycle more than the register states: PRE follows RD after at least tRTP + 1
+cycles and WR after at least tWR + 1. The spacing that the device sees is
+checked in command clocks, against twice each register's value.
+
+Refresh is all-bank. The interval counter requests a refresh every tREFI
+cycles, or every 4 x tREFI or 8 x tREFI with bursts of 4 or 8. A refresh waits
+for the banks' PRE timing, issues PREab, waits tRP, and issues its REFab
+commands tRFCab apart. No ACT or column command is granted from the cycle the
+refresh becomes due to the end of the last tRFCab. ``CTRL.refresh_now`` starts
+one refresh of the programmed burst length, and ``CTRL.precharge_all`` closes
+every bank with PREab.
+
+Resets
+------
+
+While ``rst_n`` is low, and for the reset pipeline's depth after it rises,
+``s_axi_arready`` and ``s_axi_awready`` are low, the PHY port carries no
+command and ``cpl_valid`` is 0. A core reset alone drops every queued request
+without a completion and keeps the configuration. Every core reset leaves each
+channel with recovery pending. At the first cycle in which the scheduler is
+enabled after that, each channel waits tRFCab + tRP, issues PREab, then 8 REFab
+tRFCab apart, and only then may issue other commands. The AXI ready signals stay
+low while the scheduler is disabled and until every channel has finished its
+recovery.
+
+A reset of the APB domain alone (``presetn``) returns every register to its
+power-up value, which disables the scheduler and refresh. Requests already
+queued stay queued and issue once software enables the scheduler again. A
+write that has crossed into the core domain lands whole even if ``presetn``
+falls before ``apb_pready``. While the core is in reset every APB access ends
+with ``apb_pslverr`` and has no effect.
+
+Register map
+------------
+
+Registers are 32 bits wide. A write changes only the bytes that ``apb_pstrb``
+selects. An access to an address not listed ends with ``apb_pslverr``, reads
+0 and has no effect. A write to a read-only register ends with
+``apb_pslverr`` and has no effect. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields (bits: name, default)
+   * - 0x000
+     - ID
+     - RO
+     - 31:0 identification, 0x47524542
+   * - 0x004
+     - CTRL
+     - RW
+     - 0 enable (0), 1 refresh_enable (0), 3:2 refresh_burst (0: single,
+       1: four, 2: eight, 3: eight), 4 map_select (0), 5 prefetch_enable (0),
+       8 refresh_now (write 1, reads 0), 9 precharge_all (write 1, reads 0)
+   * - 0x008
+     - STATUS
+     - RO
+     - 3:0 channel idle, 7:4 write mode, 11:8 refresh running, 15:12 recovery
+       pending or running, 16 working map select
+   * - 0x010
+     - TIMING0
+     - RW
+     - 3:0 tCCD_S (1), 7:4 tCCD_L (2), 11:8 tRRD_S (2), 15:12 tRRD_L (3),
+       19:16 tRTP (4), 29:24 tFAW (11)
+   * - 0x014
+     - TIMING1
+     - RW
+     - 5:0 tRCD (18), 13:8 tRP (18), 22:16 tRAS (32), 30:24 tRC (50)
+   * - 0x018
+     - TIMING2
+     - RW
+     - 4:0 tWTR_S (6), 12:8 tWTR_L (10), 20:16 tRTW (10), 29:24 tWR (20)
+   * - 0x01C
+     - TIMING3
+     - RW
+     - 8:0 tRFCab (237), 31:16 tREFI (2137)
+   * - 0x020
+     - SCHED0
+     - RW
+     - 7:0 write high watermark (64), 15:8 write low watermark (4)
+   * - 0x024
+     - SCHED1
+     - RW
+     - 9:0 write batch, commands (256), 25:16 read batch, commands (768)
+   * - 0x028
+     - SCHED2
+     - RW
+     - 7:0 starvation age (32), 15:8 write age (64), 23:16 read age (64), all
+       in units of 16 cycles
+   * - 0x02C
+     - PREFETCH
+     - RW
+     - 2:0 confidence threshold (2), 6:4 depth, lines (2)
+   * - 0x040 + 4c
+     - COLUMNS_c
+     - RO
+     - 31:0 column commands issued by channel c, wrapping
+   * - 0x050 + 4c
+     - REFRESHES_c
+     - RO
+     - 31:0 REFab commands issued by channel c, wrapping
+   * - 0x060
+     - PREFETCH_DROPS
+     - RO
+     - 31:0 prefetch candidates dropped, at the full queue or at insertion
