@@ -149,6 +149,8 @@ synchronous to the rising edge of ``clk``.
        ``clk`` chains, bit 36 for its ``pclk`` chain
 
 The unused fields of a port slice read 0 whenever its valid bit is 0.
+``apb_prdata`` and ``apb_pslverr`` are 0 except in a cycle in which
+``apb_pready`` is high, and ``apb_prdata`` is then 0 for a write.
 
 Channel partition ports
 -----------------------
@@ -280,6 +282,12 @@ held for reads and writes. Otherwise it is dropped, ``sts_prefetch_drop`` is
 asserted for one cycle and its credit is returned. A dropped prefetch issues no
 command and gives no completion.
 
+A channel returns at most one credit of each kind per cycle, in the cycle after
+the event. When one prefetch leaves the window in the cycle in which another is
+dropped, the second credit follows one cycle later. The top sends at most one
+request per cycle to each channel. Demand requests go ahead of prefetches, and
+reads and writes take turns when both are waiting.
+
 Address map
 -----------
 
@@ -310,9 +318,14 @@ are carried to the completion unchanged. Both maps place the channel at
      - ``addr[32:17]``
 
 The map in use is a working copy of ``CTRL.map_select``. It is loaded when
-``CTRL.enable`` is written from 0 to 1, and neither reset clears it. A
-request is mapped with the working copy when it is accepted, and keeps that
-map to its completion.
+``CTRL.enable`` is written from 0 to 1, with the ``map_select`` value that the
+same write leaves in ``CTRL``, so one write can both select the map and enable
+the scheduler. Neither reset alone clears it. It is cleared while ``rst_n`` and
+``presetn`` are both asserted, as at power-up, so ``STATUS`` bit 16 reads 0
+until the first enable. A request is mapped with the working copy when it is
+accepted, and keeps that map to its completion. No request is accepted while
+the scheduler is disabled, so a new ``map_select`` applies only to requests
+accepted after the next enable.
 
 Column commands and completions
 -------------------------------
@@ -321,6 +334,56 @@ A line takes four column commands, beats 0 to 3, issued in that order on one
 open row. The completion record of a column command appears on ``cpl_*``
 exactly two cycles after the command is on ``phy_col_*``. ``cpl_last`` marks
 beat 3.
+
+The four beats address the same row, but other commands can come between
+them. A change of direction can hold the remaining beats back, and a refresh,
+a precharge-all or the precharge for a timed-out entry can close the row after
+some beats. The remaining beats then follow once the row is open again. The completions of one channel
+appear in the order of its column commands. A row command and a column command
+can share a core cycle, and then address different banks. The PHY port has no
+ready signal, so the PHY must take one row command and one column command per
+channel in each cycle.
+
+Port timing
+-----------
+
+Cycle 0 below is the ``clk`` cycle at whose end an AR or AW valid and ready
+pair is high. The first command of a demand request for an idle channel is on
+the PHY port at the cycle shown. The channel must be enabled, past its
+recovery, and idle (``sts_idle``) long enough for its bank timing to have
+expired, which 64 cycles assure at the default timing set. No refresh may
+become due in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - AR or AW handshake
+     - 0
+   * - first command (ACT, PRE, or RD or WR in the current direction)
+     - 6
+   * - first command, when it is RD or WR in the other direction
+     - 7
+   * - completion of a column command on ``cpl_*``
+     - 2 cycles after the command on ``phy_col_*``
+
+``s_axi_arready`` and ``s_axi_awready`` are registered. Either one can be low
+only for these reasons:
+
+- the core domain is in reset,
+- the scheduler is disabled, a channel's recovery is pending or running, or
+  the stream-table sweep after a core reset is running,
+- the intake register of that direction holds a request whose bucket already
+  has 63 outstanding requests,
+- a channel's dispatch queue of that direction is too full to take another
+  request, because the channel has no credit of that kind.
+
+A register write has taken effect in all four channels before ``apb_pready``
+ends the access. After a write that clears ``CTRL.enable``, both ready signals
+are low by then, and a request accepted before they fell stays queued until
+the next enable. A read returns the values of one core cycle between the start
+of the access phase and ``apb_pready``.
 
 Ordering
 --------
@@ -341,6 +404,56 @@ must therefore discard the prefetched data of a line at any WR completion for
 that line that follows the prefetch's first RD completion. This includes a WR
 between the prefetch's beats.
 
+The table gives the outcome wherever requests meet on one line, bank or
+resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two reads with one ARID, or two writes with one AWID
+     - acceptance order, all four column commands of the first before any of
+       the second, in any channels
+   * - two IDs that hash to one bucket (ARID ``0x000`` and ``0x041``)
+     - acceptance order, as for one ID
+   * - two reads of one line with different IDs
+     - free order, and both issue
+   * - a read and a write of one line
+     - free order. A read that must see the write is sent only after the
+       write's response, which the data path gives after the write's last
+       completion.
+   * - two writes of one line with different IDs
+     - free order, and the later WR on the device holds
+   * - a prefetch and a demand read of one line, or two prefetches of one line
+     - free order, and both issue
+   * - a prefetch and a write of one line
+     - free order, with the discard rule above
+   * - an AR and an AW handshake in one cycle
+     - both accepted, independent
+   * - requests for one bank and different rows
+     - free order across IDs, under the scheduling rules of the specification
+   * - a request and a due refresh
+     - the refresh goes first, and no ACT or column command is granted until it
+       ends
+   * - a refresh and a precharge-all due together
+     - one PREab serves both
+   * - a manual or interval refresh while one is pending
+     - the two merge into one refresh
+   * - a request whose bucket has 63 outstanding requests
+     - waits in the intake register, and the ready signal of its direction is
+       low for all IDs until one of the bucket's requests retires
+   * - a request for a channel whose queue is full
+     - the ready signal of its direction is low for all channels
+   * - a demand request for a full window
+     - waits in its backlog
+   * - a prefetch for a window without a free unreserved entry
+     - dropped, with ``sts_prefetch_drop``
+   * - a candidate for a full prefetch queue
+     - dropped and counted in ``PREFETCH_DROPS``
+   * - completions of different channels in one cycle
+     - independent slices, with no order between them
+
 Device timing
 -------------
 
@@ -351,6 +464,89 @@ or WR) the slot offset costs one command clock, so the channel waits one core
 cycle more than the register states: PRE follows RD after at least tRTP + 1
 cycles and WR after at least tWR + 1. The spacing that the device sees is
 checked in command clocks, against twice each register's value.
+
+A row command of core cycle n is at command clock 2n and a column command at
+2n + 1. The channel keeps the spacings below between the grants of two
+commands, counted in core cycles. Each pair is checked against the register
+value that was in force when the first command of the pair was granted. A
+register value of 0 acts as 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - first command
+     - second command
+     - applies to
+     - core cycles
+   * - tCCD_S
+     - RD or WR
+     - RD or WR
+     - another bank group
+     - tCCD_S
+   * - tCCD_L
+     - RD or WR
+     - RD or WR
+     - the same bank group
+     - tCCD_L, at least 2
+   * - tRRD_S, tRRD_L
+     - ACT
+     - ACT
+     - another, the same bank group
+     - tRRD_S, tRRD_L, at least 2
+   * - tFAW
+     - ACT
+     - the fourth ACT after it
+     - any banks
+     - tFAW
+   * - tRCD
+     - ACT
+     - RD or WR
+     - the same bank
+     - tRCD
+   * - tRP
+     - PRE, PREab
+     - ACT, REFab
+     - the same bank (all banks for PREab)
+     - tRP
+   * - tRAS
+     - ACT
+     - PRE, PREab
+     - the same bank (any bank for PREab)
+     - tRAS
+   * - tRC
+     - ACT
+     - ACT
+     - the same bank
+     - tRC
+   * - tWTR_S, tWTR_L
+     - WR
+     - RD
+     - another, the same bank group
+     - tWTR_S, tWTR_L
+   * - tRTW
+     - RD
+     - WR
+     - any banks
+     - tRTW
+   * - tWR
+     - WR
+     - PRE, PREab
+     - the same bank (any bank for PREab)
+     - tWR + 1
+   * - tRTP
+     - RD
+     - PRE, PREab
+     - the same bank (any bank for PREab)
+     - tRTP + 1
+   * - tRFCab
+     - REFab
+     - REFab, ACT
+     - all banks
+     - tRFCab
+
+A column command goes only to a bank whose row is open and an ACT only to a
+precharged bank. REFab is issued only with every bank precharged.
 
 Refresh is all-bank. The interval counter requests a refresh every tREFI
 cycles, or every 4 x tREFI or 8 x tREFI with bursts of 4 or 8. A refresh waits
@@ -373,12 +569,43 @@ tRFCab apart, and only then may issue other commands. The AXI ready signals stay
 low while the scheduler is disabled and until every channel has finished its
 recovery.
 
+Because the core flops reset synchronously, the reset takes hold at the fourth
+rising edge of ``clk`` after ``rst_n`` falls, and the core runs again from the
+sixth rising edge after it rises (the seventh when the synchronizer resolves
+late). ``clk`` must run during the reset, and ``rst_n`` must stay low for at
+least 4 cycles. A handshake in the cycles before the reset takes hold is
+accepted and then dropped.
+
+Recovery runs whether or not refresh is enabled, and ends tRFCab after the last
+REFab. At the default timing set PREab comes 255 cycles after the channels see
+the enable, the first REFab 18 cycles after PREab and the others 237 cycles
+apart, and recovery ends 2,169 cycles after the enable. After each core reset the
+stream table also clears its valid bits over 128 cycles, and the ready signals
+stay low until that has finished too. The counters (``COLUMNS_c``,
+``REFRESHES_c`` and ``PREFETCH_DROPS``) are cleared by either reset, and
+``REFRESHES_c`` includes the REFab commands of recovery.
+
 A reset of the APB domain alone (``presetn``) returns every register to its
 power-up value, which disables the scheduler and refresh. Requests already
 queued stay queued and issue once software enables the scheduler again. A
 write that has crossed into the core domain lands whole even if ``presetn``
 falls before ``apb_pready``. While the core is in reset every APB access ends
 with ``apb_pslverr`` and has no effect.
+
+The APB side learns of a core reset through a two-flop synchronizer on
+``pclk``, so accesses that begin up to 3 ``pclk`` cycles after the core leaves
+reset can still end with ``apb_pslverr``. An access during which the core
+enters reset ends with ``apb_pslverr``, and a write in it may or may not have
+taken effect. It is never carried out after the reset. While ``presetn`` is
+low, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0. When both
+resets are asserted together the configuration returns to its power-up values
+and the working copy of ``map_select`` is cleared.
+
+Disabling the scheduler stops all grants. The bank timing counters keep
+running and the refresh interval counter holds, and enabling the scheduler
+again without a core reset in between resumes with no recovery. A refresh or
+precharge-all that is requested while the scheduler is disabled runs after the
+next enable.
 
 Register map
 ------------
@@ -387,6 +614,30 @@ Registers are 32 bits wide. A write changes only the bytes that ``apb_pstrb``
 selects. An access to an address not listed ends with ``apb_pslverr``, reads
 0 and has no effect. A write to a read-only register ends with
 ``apb_pslverr`` and has no effect. Reserved bits read 0.
+
+The access rules are as follows.
+
+- ``apb_paddr[1:0]`` and ``apb_pprot`` are ignored, and so is ``apb_pstrb`` in
+  a read. The APB4 byte strobes follow the AMBA4 front-end reference, section
+  2.1.4 (bit i of ``apb_pstrb`` selects ``apb_pwdata[8i+7:8i]``).
+- A write with ``apb_pstrb`` 0 to a read-write register ends without error and
+  changes nothing.
+- A write to a reserved bit has no effect, and a read-write register reads
+  back the value written in its fields.
+- ``refresh_now`` and ``precharge_all`` act when a write sets them with byte 1
+  selected. They read 0.
+- The access phase of an isolated access lasts 3 ``pclk`` cycles, so
+  ``apb_pready`` is high in its third cycle. When the access phase begins less
+  than 3 cycles after the previous access ended, it lasts 4 or 5 cycles,
+  because the acknowledge of the previous handshake must first return to 0.
+  While the core is in reset the access ends in its first access-phase cycle
+  with ``apb_pslverr``.
+- The timing, scheduling and prefetch registers should be written while
+  ``CTRL.enable`` is 0. A change while enabled applies to commands granted
+  after it has taken effect, and a timing counter already running keeps its
+  count.
+- Counters wrap at 2^32 and are read in one core cycle, so each read is a
+  coherent value.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,866 @@
+Grebe-MSC specification
+=======================
+
+Grebe-MSC schedules commands for one x32 GDDR7 device, which has four 8-bit
+channels at 36 Gb/s per pin. It accepts 128-byte line requests on the AR and
+AW address channels of AXI4, maps each line to a channel, bank group, bank and
+row, holds it until the device can take it, and issues ACT, PRE, PREab, REFab,
+RD and WR to the PHY. No data passes through the block. A separate data-path
+block moves the data and learns of each column command from the completion
+port. A GPU with a 384-bit memory interface carries twelve instances.
+
+A column command moves 32 bytes, so a line takes four of them. One column
+command per core cycle is the full data rate of a channel, because 32 bytes
+every 0.889 ns equals 8 pins at 36 Gb/s. The performance target is stated
+against that rate. On the sustained four-stream workload every channel must
+issue a column command on at least 80% of its cycles.
+
+The ports, address map, credits, ordering rules, resets and register map are
+given in the `interface specification <interface.rst>`_, which is the
+reference for the testbench. Here we explain the design behind it and settle
+the behaviour that the interface leaves to the implementation. The sizes,
+delays and power figures below are estimates made before the design was built,
+and the measured figures are kept with the run records.
+
+Levels and units
+----------------
+
+The block has two levels. The channel partition ``grebe_channel`` is hardened
+once and placed four times (``u_channel0`` to ``u_channel3``) with no parameter
+override, so the top sees one LEF, one GDS and one timing model. Its parameter
+``WINDOW_ENTRIES`` (64 planned, 32 to 72 accepted) sets its size, and is fixed
+once after the first synthesis at the value that comes nearest 66,000 cells.
+
+==================  ======  =============  =================================
+level               copies  planned cells  SRAMs
+==================  ======  =============  =================================
+``grebe_channel``   4       66,000 each    read backlog, write backlog
+``grebe`` (own)     1       33,000         stream table ways 0 and 1,
+                                           prefetch queue
+==================  ======  =============  =================================
+
+Each SRAM is a 128x64 1R1W register file behind the wrapper
+``grebe_sram_128x64``, which gates each port's clock with its enable.
+
+==========================  =======  ==========================================
+unit                        level    function
+==========================  =======  ==========================================
+AXI intake                  top      an intake register for AR and one for AW
+address map                 top      channel, bank group, bank, row and line
+ordering unit               top      ID hash, sequence numbers, outstanding
+                                     count of each bucket
+dispatch                    top      a read and a write queue per channel,
+                                     dispatch registers, credit counters
+stream table, prefetch      top      stride detection, prefetch candidates
+completion forwarding       top      completion register, ``cpl_*``,
+                                     retirement broadcast
+registers, APB bridge       top      configuration, status, counters and the
+                                     crossing from ``pclk``
+reset synchronizers         top      both resets into each domain, core reset
+                                     pipeline
+intake and backlogs         channel  input register, read and write backlog
+                                     FIFOs, bypass into the window
+scheduling window           channel  line entries in flops, age matrix
+retired-sequence table      channel  last retired sequence of each bucket
+bank timing state           channel  open rows and counters of 16 banks
+refresh                     channel  interval counter, bursts, manual refresh,
+                                     recovery
+pickers                     channel  column picker, row picker, read and write
+                                     batches
+PHY output stage            channel  output registers, completion report
+==========================  =======  ==========================================
+
+Request path and latency
+------------------------
+
+A request moves through the pipeline below. Cycle 0 is the cycle in which the
+AXI valid and ready signals are both high.
+
+=====  ===================================  ================================
+cycle  the request is in                    what happens
+=====  ===================================  ================================
+0      the AXI port                         handshake, captured into the
+                                            intake register
+1      the intake register                  address map, bucket, sequence,
+                                            stream-table read, write into
+                                            the dispatch queue (or straight
+                                            into the dispatch register)
+2      the dispatch register at the         drives ``req_*``
+       partition's north edge
+3      the partition input register         bypass into the window, or write
+                                            into the backlog
+4      a window entry                       ready vector, registered grant
+5      the grant register                   fields selected into the PHY
+                                            output register
+6      the PHY output register              command on ``phy_*``
+7      the partition completion register    report on the partition's
+                                            ``cpl_*``
+8      the top completion register          ``cpl_*`` at the top
+9      the broadcast register at each       ``ord_*`` to all four channels
+       partition
+11     the successor's window entry         next request of the bucket can
+                                            be granted
+=====  ===================================  ================================
+
+An idle channel therefore drives the first command of a demand request in
+cycle 6, against the requirement of 8. The first command is ACT when the bank
+is precharged, PRE when another row is open, and RD or WR when the row is
+open. A column command in the direction opposite to the current batch is
+granted one cycle later and leaves in cycle 7, because the mode register
+changes in the cycle after the window shows the need. A channel counts
+as idle (``sts_idle``) when its window, backlogs and input register are empty
+and no refresh or recovery runs. The bound also assumes that the bank's timing
+counters have expired, which holds for any channel that has been idle for 64
+cycles at the default timing set.
+
+The last two rows set the ordering loop. When the last column command of a
+request is granted in cycle g, the next request of its bucket can have its
+first column command granted in cycle g + 7 at the earliest. The four column
+commands of a line go to one bank group, and tCCD_L is 2, so the first and
+last of them are at least 6 cycles apart. One bucket therefore issues at most
+one line every 13 cycles.
+
+Address mapping
+---------------
+
+The two maps are tabled in the interface specification. Map 0, the default,
+XORs the bank bits with the two low row bits, so that a stream which strides
+by a multiple of the row size spreads over the banks. For example the address
+``0x02468ACE80`` goes to channel 1, bank group 3, line 9 of row ``0x2345``,
+and bank 0 under map 0 or bank 1 under map 1.
+
+A sequential stream visits the four channels on consecutive lines and moves
+to the next bank group every four lines. Each channel therefore sees a new
+bank group on each line it receives, and a 2 KB row holds 16 of the
+channel's lines (64 column commands) before the stream moves to another bank.
+``addr[39:33]`` lie above the largest device and are carried to the
+completion unchanged. A device smaller than 8 GB uses the low row bits only.
+The block does not check the unused ones.
+
+The map in use is a working copy of ``CTRL.map_select``, loaded when the
+scheduler is enabled. A request carries its map (``req_map``) to its
+channel, which uses it to rebuild the line address for the completion.
+
+Scheduling in the channel
+-------------------------
+
+Window
+~~~~~~
+
+The window holds ``WINDOW_ENTRIES`` lines in flops. An entry keeps its kind
+(read, write or prefetch), bank group, bank, row, line, the number of column
+commands issued (0 to 3), ID, bucket, sequence, the high address bits, its
+map, an eligible bit, a row-hit bit and an age count. The age matrix keeps one
+bit for each pair of entries, so a new entry is younger than all others and
+the oldest entry of any set is found in one step.
+
+The window reserves 8 entries for reads and 8 for writes. With R reads, W
+writes and P prefetches held and F entries free, a read can be inserted when
+F - max(0, 8 - W) is at least 1, and a write when F - max(0, 8 - R) is at
+least 1. A prefetch needs F - max(0, 8 - R) - max(0, 8 - W) of at least 1, and
+the credits hold prefetches to 16. The window accepts two insertions per
+cycle, one popped from a backlog (read and write backlogs take turns) and one
+bypass from the input register. The pop is the older of the two.
+
+A request bypasses its backlog only when that backlog is empty, no pop from it
+is in flight and the window can take it. A pop reserves its window entry when
+the SRAM read starts. These rules keep FIFO order from acceptance to the
+window within each direction, and all window entries of a direction are older
+than its backlog entries.
+
+Each entry's age count advances once every 16 cycles from its insertion and
+saturates at 255. A threshold T in ``SCHED2`` is reached after between
+16 x (T - 1) and 16 x T cycles.
+
+Column picker
+~~~~~~~~~~~~~
+
+Each cycle the column picker grants at most one RD or WR, which leaves in the
+second slot (slot 1). An entry is ready for a column command when all of the
+following hold:
+
+- it is eligible and its row is open (row-hit bit set),
+- its kind matches the current mode (reads and prefetches in read mode, writes
+  in write mode),
+- the timing of its bank and bank group allows the command,
+- no timed-out entry of the current direction waits for its bank, unless it
+  is that entry itself,
+- no refresh, precharge-all or recovery is due or running, and the scheduler
+  is enabled.
+
+Demand entries are ranked over prefetches, and a prefetch is granted only in a
+cycle in which no demand entry is ready. Within a class the oldest ready entry
+wins. The next column command of a line always has the next beat number. Bank
+group alternation needs no separate rule, because the grant-lag mask below
+keeps the last grant's bank group out of the next cycle.
+
+Row picker
+~~~~~~~~~~
+
+The row picker grants at most one row command per cycle, which leaves in the
+first slot (slot 0). Open rows follow the page policy in section 5.1 of the
+SDRAM controller reference. A row stays open until another row of its bank is
+needed, a refresh is due, or software asks for a precharge of all banks.
+
+An entry needs ACT when its bank is precharged, and the ACT can be granted when
+tRP, tRC, tRRD_S, tRRD_L, tFAW and tRFCab allow it. An entry needs PRE when its
+bank has another row open and that row is not held open. A row is held open by
+an eligible demand entry of the current direction that hits it, and in read
+mode by a prefetch that hits it while no demand entry is ready. Hits of the
+other direction do not hold a row, because they cannot issue before the mode
+changes. An entry that is not yet eligible can get an ACT or PRE, so its row is
+ready when its predecessor retires.
+
+An eligible demand entry whose age count has reached the starvation age is
+timed out. While the channel is in that entry's direction, the oldest
+timed-out entry of each bank takes precedence there:
+
+- its bank is precharged as soon as the PRE timing allows, whatever hits the
+  open row,
+- the bank's next ACT goes to it, ahead of all other entries,
+- hits of other entries to the bank are blocked, but its own are not.
+
+Among the entries whose row command is possible in this cycle, timed-out
+entries go first, then demand entries, then prefetches, and the oldest wins
+within each class. A prefetch gets an ACT or PRE only when no demand entry
+targets its bank. Refresh, recovery and precharge-all take slot 0 ahead of any
+entry.
+
+Without the timeout, an ineligible entry that is older than an eligible one in
+the same bank can take the bank's ACT over and over. With it the eligible
+entry wins within the starvation age (512 cycles at the default). Until then
+the bank may alternate between the two rows, which costs row bandwidth but
+never data.
+
+Grant lag
+~~~~~~~~~
+
+Both grants are registered, and the bank timing state is updated from the
+registered grants in the next cycle. To cover that one-cycle lag, the column
+picker masks the bank of the registered row grant and the bank group of the
+registered column grant. The row picker masks the banks of both registered
+grants and grants no ACT in the cycle after an ACT. The counters load one less
+than the programmed value, because they start one cycle late.
+
+Two hazards follow from the lag and must be handled in the window. An ACT
+granted in the cycle in which an entry is inserted must still set that entry's
+row-hit bit. A retirement broadcast that arrives in the cycle of an insertion
+must still reach the new entry.
+
+Device timing
+~~~~~~~~~~~~~
+
+The default timing set is representative of a 16 Gb GDDR7 device at 36 Gb/s,
+and all values are programmable. The register defaults hold the cycle counts
+of this table. tRFCab comes from 210 ns, rounded up, and tREFI from 1.9 us,
+rounded down so that refresh is not late. The other times are simply the
+cycle counts at 0.889 ns.
+
+================  ===========  ==================
+parameter         core cycles  time
+================  ===========  ==================
+tCCD_S, tCCD_L    1, 2         0.89 ns, 1.78 ns
+tRRD_S, tRRD_L    2, 3         1.78 ns, 2.67 ns
+tFAW              11           9.8 ns
+tRCD, tRP         18, 18       16.0 ns each
+tRAS, tRC         32, 50       28.4 ns, 44.4 ns
+tWTR_S, tWTR_L    6, 10        5.3 ns, 8.9 ns
+tRTW              10           8.9 ns
+tWR, tRTP         20, 4        17.8 ns, 3.6 ns
+tRFCab            237          210 ns
+tREFI             2,137        1.9 us
+================  ===========  ==================
+
+The registers count core cycles between the grants of two commands. Row
+commands leave in slot 0 and column commands in slot 1, one command clock
+later, so a row command that follows a column command would reach the device
+one command clock early. The channel therefore waits tRTP + 1 cycles from RD
+to PRE or PREab and tWR + 1 cycles from WR to PRE or PREab. All other pairs
+are in the same slot or gain a command clock. The interface
+specification lists each constraint, and the testbench checks all of them in
+command clocks against twice the register value.
+
+Read and write batches
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel is in read mode or write mode, and leaves reset in read mode.
+Queued writes are the writes in the window and the write backlog. The mode
+changes only when a demand request of the other direction is queued, and then
+as soon as one condition of the table holds. The conditions marked "after its
+oldest" apply only once the oldest eligible entry of the current batch's
+direction has issued a column command in this batch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read mode ends, write mode begins
+     - write mode ends, read mode begins
+   * - queued writes have reached the write high watermark (64) and the batch
+       has issued the read batch (768 commands)
+     - the batch has issued the write batch (256 commands)
+   * - the oldest write has reached the write age (64, about 1,024 cycles),
+       after its oldest
+     - the oldest read has reached the read age (64), after its oldest
+   * - no eligible demand read is in the window and an eligible write is
+     - no eligible write is in the window and an eligible demand read is
+   * -
+     - queued writes have fallen to the write low watermark (4), after its
+       oldest
+
+Under a sustained load of both directions, queued writes stay above the high
+watermark, so the channel alternates read batches of 768 commands with write
+batches of 256. When writes are few, a read batch runs on until the oldest
+write reaches its age, and the write batch then drains to the low watermark.
+We switch on eligibility rather than readiness, so that a batch is not cut
+short while its rows are being opened after a refresh. A direction whose
+requests are all ineligible (a single-ID write stream, for example) gives the
+channel back at once.
+
+The "after its oldest" guard is needed under overload. When both directions
+are past their age and their oldest entries need two rows of one bank, each
+batch would otherwise end before its oldest entry's row is open, and the bank
+would be precharged for the other direction in every batch. With the guard,
+each such batch issues at least one column command of its oldest entry. Both
+batches are therefore bounded, and both directions progress even when a
+stream offers more than the channel can serve or its writes wait for their
+bucket. The oldest queued write is always in the window, because the backlog
+is a FIFO behind it, so the window's age counts serve for the age conditions.
+
+Refresh and precharge
+~~~~~~~~~~~~~~~~~~~~~
+
+Refresh follows section 3.1.1 of the SDRAM controller reference. The interval
+counter runs while ``CTRL.enable`` and ``CTRL.refresh_enable`` are both set,
+and requests an all-bank refresh every tREFI cycles. In burst mode the
+hardware multiplies the interval by the burst length (4 or 8) and the refresh
+issues that many REFab. The interval runs from one request to the next, so a
+long refresh does not stretch the period. Clearing ``refresh_enable`` stops
+and clears the counter, but a refresh already due still runs.
+
+A due refresh stops new ACT and column grants at once, and ``sts_refresh`` is
+high from then until the refresh ends. PREab goes when the PRE
+timing of all banks allows it, REFab follows tRP later, and further REFab
+follow tRFCab apart. The refresh ends tRFCab after the last REFab. A refresh
+always issues PREab, even when all banks are already closed.
+``CTRL.refresh_now`` requests one refresh of the programmed burst length
+without touching the interval counter, and ``CTRL.precharge_all`` requests a
+PREab alone. A request that arrives while the same kind is pending merges with
+it, and one PREab serves a refresh and a precharge-all that are due together.
+Requests stay pending while the scheduler is disabled and run after the
+enable.
+
+Same-ID ordering
+----------------
+
+Requests of one ID issue their column commands in acceptance order, so their
+completions also come out in order. Reads are ordered by ARID and writes by
+AWID, separately, and prefetches are never ordered. The ordering unit hashes
+the ID into one of 64 buckets per direction and gives the request the
+bucket's next 6-bit sequence number. Ordering by bucket is stricter than by
+ID, which the AXI4 protocol allows (AMBA4 front-end reference, section 2.1.2).
+For example ARID ``0x000`` and ARID ``0x041`` share bucket 0 and are ordered
+against each other.
+
+A bucket holds at most 63 outstanding requests, so sequence numbers never
+wrap onto a live request. A request stops being outstanding when the top
+registers its last-column report. After a core reset the next sequence of each
+bucket is 0 and each retired-sequence entry holds 63.
+
+Each channel keeps the last retired sequence of each bucket, updated from the
+retirement broadcast. A request entering the window is eligible when its
+sequence follows the table's value for its bucket, and an entry already in the
+window becomes eligible when the broadcast carries its predecessor.
+
+Progress
+~~~~~~~~
+
+Take the oldest unretired demand request of one direction. Every older request
+of its bucket has retired, so it is eligible. If it were still in its backlog,
+every window entry of its direction in that channel would be older and
+unretired, so there would be none. It would then be the backlog head, and the
+reservation gives it an entry. It is then the oldest entry of its direction in
+that window. Its age count grows, and the age condition brings its channel into
+its direction once the other batch has served its own oldest entry. As a
+timed-out entry it gets its bank precharged, its bank's next ACT and unblocked
+hits, and no batch of its direction ends by age or watermark before it has
+issued a column command. Refresh interrupts it only for a bounded time. It
+therefore retires, and by induction so does each later request. A full bucket,
+a full backlog or a full dispatch queue only stops the intake until this
+progress frees it.
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models (``make model``) check ordering, data and deadlock before the
+RTL of these units is written. The message model covers the top and two
+channels, and the pipeline model covers one channel cycle by cycle, with one
+bank of two rows and both modes. Neither has a bank in each of two channels,
+which is what the cross-channel case of the starvation rule needs, so that
+case is covered by a directed test. No model result is recorded here yet.
+Each counterexample that the models find becomes a directed test.
+
+Requests on one line
+--------------------
+
+The interface specification tables the outcome wherever requests meet on one
+line, bank or resource. Where the order is free, the data path and the GPU
+keep the data correct. A read that must see a write waits for the write's
+response, which the data path gives only after the last WR completion of the
+line. Because a prefetch can read a line before, during or after a write to
+it, the data path discards a prefetched line at any WR completion for that
+line that follows the prefetch's first RD completion.
+
+Streams and prefetch
+--------------------
+
+The stream table is two-way set-associative with 128 sets, one way in each
+SRAM. A region is 64 KB (512 lines). The set is ``addr[22:16]`` and the tag
+``addr[32:23]``. An entry is laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:53
+     - region tag
+   * - 52:44
+     - last line within the region, ``addr[15:7]``
+   * - 43:38
+     - stride in lines, signed (-32 to 31)
+   * - 37:35
+     - confidence, 0 to 7
+   * - 34:23
+     - prefetch depth per bank group, a 3-bit count for each (group g at bits
+       3g + 25 to 3g + 23)
+   * - 22:0
+     - unused, written 0
+
+While ``CTRL.prefetch_enable`` is set, each accepted AR reads both ways in
+cycle 1, compares tags in cycle 2 and writes the updated entry back in cycle 3.
+A request to the same set in the next two cycles takes the pending update by
+forwarding. A hit with a line delta equal to the stride raises the confidence
+by one, a hit with another non-zero delta stores that delta as the new stride
+(0 when it lies outside -32 to 31) and clears the confidence, and a delta of 0
+changes nothing and pushes nothing. A miss replaces an invalid way (way 0
+first), or else the way with the lower confidence (way 0 on a tie), with a new
+entry of stride 0 and confidence 0. A new stride or a new entry clears the
+depth counts of all four bank groups.
+
+A hit that leaves the confidence at or above the threshold, with a non-zero
+stride and a programmed depth D above 0, proposes the candidate
+L + D x stride, where L is the demand line. With a threshold of 0 a hit that
+sets a new stride proposes at once. The depth count of a bank group counts the
+candidates pushed into that group since the stream's last demand line there.
+A demand line clears its own group's count, and a candidate is pushed only
+while its group's count is below D. The count bounds how far a stream runs
+ahead of its demand in one bank group. With a constant stride it stays within
+D, so it does not hold such a stream back. For example a stream with stride 1
+and D = 2 that reads line 100 proposes line 102.
+
+Candidates are line addresses. They go into the prefetch queue, a 128-entry
+FIFO in the third SRAM, and a full queue drops them. The queue head is mapped
+with the working map when it leaves, and goes to its channel when that channel
+has a prefetch credit and no demand request is dispatched to it in that cycle.
+The head waits for its channel, even when other channels could take a prefetch.
+A prefetch issues four RD commands with ``cpl_prefetch`` set and ID 0. Clearing
+``prefetch_enable`` stops training and pushes, but queued and windowed
+prefetches still issue.
+
+After each core reset the stream table clears the valid bits of all entries,
+one set per cycle in both ways, over 128 cycles. The AXI ready signals stay
+low until that sweep has finished.
+
+Resets and modes
+----------------
+
+``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each is
+synchronized in the top by flops with asynchronous reset, and all other flops
+reset synchronously, because the kit's scan flops have no asynchronous reset.
+The synchronized core reset passes through three further stages (top centre,
+each partition's north edge and the partition's input flop), and the top's
+core logic takes its reset at the same depth. The whole core domain therefore
+enters and leaves reset in the same cycle.
+
+A core reset alone drops all queued requests without a completion and keeps
+the configuration, which ``presetn`` resets. The channel cannot know what the
+device was doing when the reset came, so each core reset leaves each channel
+with recovery pending. At the first enable after it, each channel waits
+tRFCab + tRP, issues PREab, then 8 REFab tRFCab apart, and ends tRFCab after
+the last. Recovery runs whether refresh is enabled or not, and takes 2,169
+cycles (1.93 us) at the default timing set. The AXI ready signals stay low
+until all four channels have finished.
+
+A reset of the APB domain alone returns all registers to their power-up values,
+which disables the scheduler and refresh. Requests already queued keep the map
+they were accepted with and issue after software enables the scheduler again.
+No request is accepted while the scheduler is disabled, and the working copy
+of ``map_select`` is loaded again at that enable. Neither reset alone clears
+it. It is cleared only while both resets are asserted together, as at
+power-up, so that it never holds an unknown value.
+
+Disabling the scheduler stops all grants from the cycle in which the channels
+see it. The bank timing counters keep running, and the refresh interval
+counter holds. Enabling it again without a reset in between resumes from the
+same state, with no recovery.
+
+The APB bridge carries each access across with a four-phase request and
+acknowledge handshake, so either side recovers from its own reset without a
+false request. The core captures the address, data and strobes in the cycle in
+which it sees the request, and the APB side can change them only at the next
+``pclk`` edge, more than 6 ns later. A write that has crossed into the core
+therefore lands whole, even if ``presetn`` falls before ``apb_pready``. After a
+core reset the core acts on a request only after it has seen the request line
+low, so an access that was cut off by the reset is never carried out later.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
+are 1, both clocks run at 10 ns, and ``test_mode`` holds the synchronized
+resets inactive. All flops are scanned except the first stages of
+synchronizers, and no chain ends on a synchronizer stage. Each partition has 8
+chains (about 1,100 flops each), and the top has 4 on ``clk`` and 1 on
+``pclk``. Clock gates are ICGs, inferred or instantiated through
+``grebe_clock_gate``, with their test enable on ``scan_en``.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - clocks
+   * - core
+     - ``clk``
+     - 0.8889 ns (1.125 GHz)
+     - everything except the APB side of the bridge
+   * - APB
+     - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - the APB side of the bridge
+   * - shift
+     - both
+     - 10 ns
+     - scan shift
+
+The core clock is the 2.25 GHz command clock divided by two outside the block.
+Each core cycle carries two command slots, slot 0 in the first command clock
+after the rising edge of ``clk`` and slot 1 in the second, so the PHY port
+states the phase of each command. The only crossings are the APB bridge (its
+request and acknowledge through ``grebe_sync``, with the data held stable
+while the request is high), the reset synchronizers, and the synchronized
+core-reset flag that the APB side reads.
+
+Budgets
+-------
+
+Issue loop
+~~~~~~~~~~
+
+The issue decision takes one cycle, so that commands can alternate bank groups
+on every cycle. The loop starts at the registered grants and bank state flags
+and ends at the registered grant. The derate is applied to the remaining path.
+The setup time comes from the slow-corner Liberty, and the skew and the level
+delays are estimates.
+
+=======================================  =====
+item                                     ps
+=======================================  =====
+clock period                             889
+setup uncertainty                        -27
+5% derate on the path                    -41
+clock to output of the state flops       -100
+setup of the grant flop                  -20
+local skew                               -20
+left for logic and wire                  681
+=======================================  =====
+
+=================================================================  ======
+step                                                               levels
+=================================================================  ======
+bank and bank group of the registered grants (64-input select)     4
+lag masks applied to the 16 bank flags                             1
+each entry selects its bank's flags by its one-hot bank            3
+entry ready                                                        2
+ready vector broadcast to all age-matrix rows (repeaters)          2
+age-matrix reduction over 64 entries                               4
+demand or prefetch class                                           1
+spare                                                              1
+=================================================================  ======
+
+At 35 ps a level, the 18 levels take 630 ps and leave about 50 ps for the wire
+of the broadcast beyond its repeaters. The broadcast routes on M4 and M5 and
+must close with a third of M6 reserved. We register the bank flags one cycle
+ahead from the counters, so that no counter compare is in the loop, and we
+register the grant one-hot, so that no field select is in it either. The second
+loop, from the registered grant through the bank-state update, has about 8
+levels.
+
+Refresh and turnaround
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the default timing set a refresh costs the column slots from the last
+column command before PREab to the first one after the refresh. In the worst
+case that is a WR, and the gap is tWR + 1 (21), tRP (18), tRFCab (237) and
+tRCD (18) on reopening, 294 cycles between the two column commands. That is
+293 lost slots in 2,137 cycles, or 13.7%.
+
+A write batch of 64 lines (256 commands) against a read batch of 768
+commands costs at most tRTW plus tWTR_L, 20 cycles in 1,044, or 1.9%. That
+leaves 84.4% against the target of 80%, so bank conflicts, row changes and
+eligibility waits together may cost no more than 4.4 points. The window must
+find a ready entry in another bank group on almost every cycle. Bursts of 8
+lower the refresh cost to 11.4%, but the budget is derived for single refresh.
+
+Two risks to this budget are known. A write that misses one write batch waits
+about 1,044 cycles for the next, which is close to the default write age of
+1,024 cycles. If the write age ends read batches early, the turnaround share
+grows. Right after a refresh all banks are closed, and the channel issues at
+half rate until a second bank group is open. Both fall within the 4.4 points
+only if they are rare, and the workload run shows whether they are.
+
+Throughput workload
+~~~~~~~~~~~~~~~~~~~
+
+The throughput run offers three read streams and one write stream without gaps.
+Stream s starts at byte address s x ``0x08008000`` (bank s, row 1024 x s) and
+walks consecutive lines. The read streams use ARID 16s to 16s + 15 and the
+write stream AWID 48 to 63, each rotating through its 16 IDs, so each ID has a
+bucket to itself. At 0.25 lines per cycle per stream an ID needs one line every
+64 cycles, far below the ordering loop's limit of one in 13.
+
+The run enables the scheduler, refresh (single) and prefetch, and keeps the
+other registers at their defaults. After 2,000 cycles of warm-up it measures 10
+refresh intervals (21,370 cycles), so the window holds 10 refreshes in any
+phase. It prints ``FIGURE channel_issue_pct`` with the lowest channel's demand
+column commands per cycle, in percent. We leave prefetch commands out of the
+count, so that they cannot raise the figure. The run fails if any stream goes
+2,000 cycles without a completion.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Starting utilization is measured as sign-off measures it, cells, taps and
+SRAMs over the core, on the scan-inserted netlist at the floorplan. It is 57%,
+low because the window is bound by its wires. The first estimate of the core
+follows.
+
+====================================================  ============  ======
+item                                                  count         um²
+====================================================  ============  ======
+scan flops (1.35 x 0.27 um)                           about 8,800   3,208
+other cells at 0.0666 um² (4.6 sites) on average      about 57,200  3,810
+backlog SRAMs (8.36 x 33.6 um)                        2             562
+tap cells, every 25 um in 607 rows                    about 3,000   89
+total                                                               7,669
+core at 57%                                                         13,450
+====================================================  ============  ======
+
+A 2:1 core of 13,450 um² is about 82 x 164 um. The outline is set again from
+the first synthesis. Placement padding adds one site (0.054 um) on each side
+of about 14,000 cells with five or more signal pins (408 um², 3.0 points), and
+the 2 um halos on the two free sides of each SRAM add 176 um² (1.3 points).
+The floorplan check reports that effective density of about 61% beside the
+utilization.
+
+We make the partition twice as tall as it is wide, so that requests flow along
+its length to the commands. Requests, credits, broadcast, configuration,
+completions, status, clock, reset and scan pins are on the north edge, about
+364 pins on M5, one every 0.22 um. The 35 PHY pins are on the south edge. The
+two backlog SRAMs sit in the north corners, flush with the core edges, and the
+west one is mirrored so that both pin edges (the SRAM's pins are on one long
+side) face the centre. The window and age matrix take the middle, the bank
+state and pickers lie south of it, and the PHY output registers line the south
+edge.
+
+Top and die
+~~~~~~~~~~~
+
+The four partitions stand abreast along the south edge in the same
+orientation, with channels of 6 um between them, and their PHY pins meet the
+top's PHY ports directly below. They are placed at y coordinates that are
+multiples of 8.64 um, the common multiple of the row height (0.27 um) and of
+three M6 tracks (0.192 um), so that rows and reserved tracks line up across
+the hierarchy. The top logic and its three SRAMs fill a band north of the
+partitions, with AXI, completion, APB, clock and scan pins on the north edge.
+The stream-table SRAMs face each other across the stream-table logic at the
+centre of the band, and the prefetch queue stands beside them. The dispatch
+and broadcast registers of each channel sit at its partition's north edge.
+
+=========  ==============================================================  ===
+direction  parts (um)                                                      um
+=========  ==============================================================  ===
+width      margin 12, four partitions of 82, three channels of 6,          370
+           margin 12
+height     margin 4, partition 164, channel 6, band 38 (SRAM 33.6 and      215
+           halos), margin 3
+=========  ==============================================================  ===
+
+The east and west margins hold the top's tap and end-cap columns and its
+routing around the outer partitions. The first estimate of the die is
+therefore about 370 x 215 um.
+
+Power and clock plan
+--------------------
+
+Power grid
+~~~~~~~~~~
+
+Partitions route signals on M1 to M6. Their grid has M1 and M2 rails, M5
+straps, M6 straps on unreserved tracks only, and M7 straps that are the
+partition's supply pins. A wide M6 strap would need more spacing than the gap
+between reserved tracks leaves, so the M6 straps are single-track wires
+(0.032 um), many of them. The top routes signals on M1 to M7, carries M8 and
+M9 straps over the whole die and joins the partitions' M7 pins from M8. The
+die is fed from flip-chip bumps, each rail's bumps on a 50 um grid, which are
+modelled as source points on the M9 straps under each 16 um bump pad.
+
+IR drop
+~~~~~~~
+
+The static limit is 3% of 0.63 V, or 18.9 mV per rail. The drops of the two
+levels add, so the limit is shared out: 2% (12.6 mV) for the top and 1%
+(6.3 mV) inside each partition. We give the top the larger share because its
+grid carries the current of the whole die laterally from the bumps, and its
+drop appears at all partition pins. A partition carries a fifth of that
+current over a few microns from the M8 crossings down to its rails.
+
+=================================================================  ========
+item                                                               estimate
+=================================================================  ========
+one partition, logic and clock (8,800 flops, about 2 fJ a cycle)   25 mW
+one partition, two backlog SRAMs (below)                           7.5 mW
+top, logic and clock (about 4,000 flops)                           12 mW
+top, three SRAMs (below)                                           20.4 mW
+die                                                                162 mW
+=================================================================  ========
+
+The die draws about 258 mA at 0.63 V, or 3.2 uA/um² on average. A bump then
+feeds a 50 x 50 um cell with about 8 mA. Taking 0.4 ohm per square for M8 and
+M9 (the M7 value of the kit's RC table, which is conservative for the thicker
+layers) and straps that cover a quarter of each layer per rail, the mesh drop
+across a bump cell is about 2.4 mV. That is 8 mA x 1.6 ohm / (2 pi) x ln(50 /
+16) for a sheet fed at the bumps. The rest of the top's 12.6 mV is left for the
+via stacks into the partition pins and for the SRAMs at the centre of the band.
+Inside the partition the single-track M6 straps (about 12 ohm per um) dominate,
+and the grid script sets their pitch from the 6.3 mV budget.
+
+SRAM clock power
+~~~~~~~~~~~~~~~~
+
+The SRAM model's Liberty charges 1.345 pJ on every edge of ``rclk`` and
+``wclk``. A port whose clock runs in each cycle therefore draws
+2 x 1.345 pJ x 1.125 GHz = 3.03 mW, and an ungated SRAM 6.05 mW. Sign-off adds
+the 3 mW estimate to each, so 11 ungated SRAMs would cost 99.6 mW. The wrapper
+gates each port's clock with its enable, and each SRAM is counted at its gated
+Liberty power plus 3 mW. The activities below are those of the throughput
+workload.
+
+==============================  ========================  ================
+SRAM                            reads and writes a cycle  gated plus 3 mW
+==============================  ========================  ================
+read backlog                    0.19 each                 4.1 mW
+write backlog                   0.06 each                 3.4 mW
+stream table way 0 and way 1    0.63 each                 6.8 mW each
+prefetch queue                  0.63 each                 6.8 mW
+all 11                                                    50.4 mW
+==============================  ========================  ================
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree for ``clk`` starts in the middle of the north edge and drives
+the top's flops, its SRAMs and the four partition clock pins at the centre of
+each partition's north edge. It is balanced against the partitions' insertion
+delay from their timing views, so that skew across the hierarchy stays within
+120 ps. Clock nets from the root to the last buffer level route on M5 and
+above, and the SRAM clock pins hang on the register tree behind the wrapper's
+clock gates. ``pclk`` has a separate small tree near the APB pins, where the
+APB side of the bridge is placed.
+
+Manufacturability rules
+-----------------------
+
+A script generates three rules at build time from the kit's LEF and applies
+them in the flow. They only tighten the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - applied as
+     - exception counted on the routed database
+   * - clock nets above the leaf level on M5 and above
+     - M5 as the lowest routing layer of every clock net from the root to the
+       last buffer level
+     - a wire or via below M5 on such a net
+   * - one site of padding beside every cell with five or more signal pins,
+       scan flops included
+     - placement padding of one site on each side
+     - such a cell with less than one free site beside it
+   * - one M6 track in three over each partition stays empty
+     - a routing blockage on M6 tracks k with k a multiple of 3, counted from
+       the die origin at y = 0.016 + 0.064 k um, over the whole partition row
+       including the channels between partitions
+     - any shape on a reserved track
+
+The reserved tracks must stay free in the layouts of both levels and must be
+free of obstructions in the abstracts that are handed over. Each level keeps
+its router off them with blockages that are used only in that level's build.
+The LEF written for integration covers M6 with strips that leave a gap of 0.096
+um centred on every reserved track, which is the track's wire and its spacing
+on each side. A second script counts the exceptions to each rule on the routed
+databases of both levels and checks the handed-over abstracts, and the exit
+criterion is zero.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and
+the interface specification. In all runs a timing monitor checks each
+command on the PHY port against all timing parameters in command clocks, an
+ordering checker follows each bucket, and a data-path model applies the
+prefetch discard rule and checks the data version that each read returns.
+
+==========================  ==================================================
+run                         what it shows
+==========================  ==================================================
+``workload``                the throughput figure and the activity for power
+``timing_directed``         each timing sequence, including column to row
+                            commands and refresh after WR
+``ordering_directed``       same-ID order, shared buckets, a single-AWID
+                            write stream beside reads
+``reset_core``              core reset in mid-traffic, with rows open, during
+                            refresh and while disabled, and an access in the
+                            first cycle after it
+``reset_apb``               APB reset in each ``pclk`` cycle of an access and
+                            in mid-traffic with map 1, and an access in the
+                            first cycle after it
+``latency_idle``            the 8-cycle bound for an idle channel while
+                            another is saturated
+``apb_strobes``             the register access rules and byte strobes
+``prefetch_write``          writes before, between and after the beats of a
+                            prefetch
+``window_full_bypass``      a full window with one request in the backlog
+``starvation``              ineligible hits and a cross-channel bank conflict
+                            that the timeout must break
+``refresh_modes``           single, 4 and 8 bursts, manual refresh and
+                            precharge-all
+==========================  ==================================================
+
+References
+----------
+
+- *In-Depth Analysis of the SDRAM Controller: Data Path, Low-Power Management
+  and DDR Timing Optimization* (in Chinese), section 3.1.1 (auto-refresh
+  management) and section 5.1 (page policy management). Cited above as the
+  SDRAM controller reference.
+- *Front-End Design and Implementation of an AMBA4-Compatible DDRn SDRAM
+  Controller IP Core* (in Chinese), section 2.1.2 (AXI4 bus) and section
+  2.1.4 (APB4 bus and PSTRB). Cited above as the AMBA4 front-end reference.
