@@ -1,0 +1,24 @@
+# Partition power grid, whose M7 straps are the partition's supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, then M5, M6 and M7 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+source flow/scripts/m6_straps.tcl
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# flow/scripts/m6_vias.tcl joins M5 to M6 after pdngen.
+
+# The deck's V6 spacing needs a wider cut pitch than pdngen's default.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+
+# Register files: their M4 supply pins join the M5 straps that cross them.
+define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -halo 2.0 -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
