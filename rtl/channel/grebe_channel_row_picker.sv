@@ -1,0 +1,139 @@
+// Row picker: one ACT, PRE, PREab or REFab a cycle in slot 0.
+// Refresh, recovery and precharge-all come first. Otherwise every entry whose
+// bank is precharged may take an ACT, and every entry whose bank holds another
+// row may take a PRE unless that row is held open. The highest-ranked of these
+// candidates wins, eligible or not. A bank that a timed-out entry waits for
+// gives its next ACT only to a timed-out entry, and its row is then held open
+// only by the hits that are exempt from blocking.
+module grebe_channel_row_picker
+  import grebe_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic [ENTRIES-1:0] entry_valid,
+  input  logic [ENTRIES-1:0] entry_hit,
+  input  logic [ENTRIES-1:0] entry_write,
+  input  logic [ENTRIES-1:0] entry_timed_out,
+  input  logic [3:0]         entry_bank [ENTRIES],
+  input  logic [ENTRIES-1:0] ahead [ENTRIES],
+  input  logic [15:0]        oldest_hit_bank,
+
+  input  logic               write_mode,
+  input  logic               hold,
+  input  logic               demand_was_ready,
+
+  // per-bank summaries of the window
+  input  logic [15:0]        blocking_bank,
+  input  logic [15:0]        timed_out_hit_bank [2],
+  input  logic [15:0]        started_hit_bank,
+  input  logic [15:0]        demand_hit_bank [2],
+  input  logic [15:0]        prefetch_hit_bank,
+  input  logic [15:0]        demand_bank [2],
+
+  // registered bank flags
+  input  logic [15:0]        bank_open,
+  input  logic [15:0]        activate_ready,
+  input  logic [15:0]        precharge_ready,
+
+  // registered grants of the previous cycle
+  input  logic               activate_valid,
+  input  logic               row_names_bank,
+  input  logic               row_all_banks,
+  input  logic [3:0]         row_bank,
+  input  logic               column_valid,
+  input  logic [3:0]         column_bank,
+
+  // refresh sequence
+  input  logic               refresh_issue,
+  input  logic [1:0]         refresh_issue_command,
+
+  output logic [ENTRIES-1:0] activate_grant,
+  output logic [ENTRIES-1:0] precharge_grant,
+  output logic               refresh_grant,
+  output logic [1:0]         refresh_command
+);
+
+  // bank flags
+  logic [15:0] activate_possible;
+  logic [15:0] precharge_possible;
+
+  always_comb begin
+    for (int bank = 0; bank < 16; bank++) begin
+      logic exempt_hit;
+      logic held_open;
+
+      activate_possible[bank] = !bank_open[bank] && activate_ready[bank];
+
+      // Hits that may issue hold a row: eligible demand hits of the current
+      // direction, in read mode prefetch hits while no demand entry was ready,
+      // and started lines of either direction. In a bank that a timed-out
+      // entry waits for, only the hits exempt from blocking hold it.
+      exempt_hit = started_hit_bank[bank] || timed_out_hit_bank[write_mode][bank]
+                   || oldest_hit_bank[bank];
+      held_open = blocking_bank[bank]
+                  ? exempt_hit
+                  : demand_hit_bank[write_mode][bank] || started_hit_bank[bank]
+                    || (!write_mode && prefetch_hit_bank[bank] && !demand_was_ready);
+      precharge_possible[bank] = bank_open[bank] && precharge_ready[bank] && !held_open;
+    end
+  end
+
+  // candidates
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] wants_activate;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_candidate
+    logic [3:0] bank;
+    logic       masked;
+    logic       activate;
+
+    assign bank = entry_bank[index];
+    assign wants_activate[index] = !bank_open[bank];
+
+    // The lag masks are compared in each entry, beside the selection of its
+    // bank's flags, to keep the grant decode out of the selection.
+    assign masked = (row_names_bank && bank == row_bank) || row_all_banks
+                    || (column_valid && bank == column_bank) || hold;
+
+    // A bank that the current direction needs takes its ACT from that
+    // direction, so that a row opened for the other one is not closed again
+    // at once. A prefetch counts as a read.
+    assign activate = activate_possible[bank] && !activate_valid
+                      && (blocking_bank[bank]
+                          ? entry_timed_out[index]
+                          : entry_write[index] == write_mode || !demand_bank[write_mode][bank]);
+    assign candidate[index] = entry_valid[index] && !entry_hit[index] && !masked
+                              && (activate || precharge_possible[bank]);
+  end
+
+  // highest-ranked candidate
+  logic [ENTRIES-1:0] grant_next;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_grant
+    logic [ENTRIES-1:0] ranked_ahead;
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_other
+      assign ranked_ahead[other] = ahead[other][index];
+    end
+
+    assign grant_next[index] = candidate[index] && !(|(candidate & ranked_ahead));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activate_grant <= '0;
+      precharge_grant <= '0;
+      refresh_grant <= 1'b0;
+      refresh_command <= ROW_PREAB;
+    end else begin
+      activate_grant <= refresh_issue ? '0 : grant_next & wants_activate;
+      precharge_grant <= refresh_issue ? '0 : grant_next & ~wants_activate;
+      refresh_grant <= refresh_issue;
+      refresh_command <= refresh_issue_command;
+    end
+  end
+
+endmodule
