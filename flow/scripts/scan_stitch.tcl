@@ -56,32 +56,38 @@ proc new_port_buffer {port_name} {
     $inst setPlacementStatus PLACED
     if {[$bterm getIoType] eq "INPUT"} {
         [buffer_pin $inst in] connect [$bterm getNet]
-        [buffer_pin $inst out] connect [odb::dbNet_create $block $name]
+        [buffer_pin $inst out] connect [odb::dbNet_create $block ${name}_net]
     } else {
         # The port leaves its constant net, which may be shared with other ports.
         set old_net [$bterm getNet]
-        set outer [odb::dbNet_create $block $name]
+        set outer [odb::dbNet_create $block ${name}_net]
         $bterm disconnect
         $bterm connect $outer
         [buffer_pin $inst out] connect $outer
-        remove_if_dead $old_net
+
+        # A surviving constant net would still carry the port's name, which
+        # reads as a second driver of the port in a written netlist.
+        if {![remove_if_dead $old_net] && $old_net ne "NULL" && [$old_net getName] eq $port_name} {
+            $old_net rename ${name}_tie
+        }
     }
     return $inst
 }
 
 proc remove_if_dead {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return
+        return 0
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            return
+            return 0
         }
     }
     foreach iterm [$net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $net
+    return 1
 }
 
 proc inst_x {inst} {

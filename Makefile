@@ -1,0 +1,262 @@
+# Grebe-MSC build: synthesis, layout stages, checks and CI
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+
+LEVELS := grebe_channel grebe
+
+# A clean checkout has no build link, so build/ becomes a plain folder.
+$(shell test -e build || test -L build || mkdir -p build)
+
+.PHONY: all synth floorplan place cts route finish early equiv signoff model bench check-floorplan ci FORCE
+all: place
+
+# Content stamps
+# $(call stamp,FILES) rewrites $@ only when the sums of FILES or the stage's
+# words change, so a stage is redone when its inputs' content changes and
+# never for a date alone. A missing input fails the stamp.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Level settings
+SDC_grebe_channel := constraints/grebe_channel.sdc
+RESETS_grebe_channel := rst_n
+BLACKBOXES_grebe_channel :=
+CLOCKS_grebe_channel := clk
+
+SDC_grebe := constraints/grebe.sdc
+RESETS_grebe := rst_n presetn
+BLACKBOXES_grebe := grebe_channel
+CLOCKS_grebe := clk pclk
+
+# Manufacturability rules, generated from the kit's LEF
+RULES := build/rules/manufacturing_rules.tcl
+RULE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+build/rules/rules.sha: FORCE
+	@$(call stamp,flow/rules/make_rules.tcl $(RULE_LEFS))
+
+$(RULES): build/rules/rules.sha
+	tclsh flow/rules/make_rules.tcl $@ $(RULE_LEFS)
+
+.PHONY: rules
+rules: $(RULES)
+
+# Layout
+# The ORFS makefile runs each stage with its do- target, which starts from the
+# saved database of the stage before and checks no dates. This makefile
+# decides when a stage is redone.
+FLOW_THREADS := 4
+FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/*.tcl flow/scripts/*.py) $(RULES))
+CHANNEL_ABSTRACT_SOURCE ?= 3_place
+VIEW_CORNERS := slow typical fast
+
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=flow/$(1)/config.mk \
+    WORK_HOME=build/$(1)/layout \
+    RESULTS_DIR=build/$(1)/layout/results \
+    LOG_DIR=build/$(1)/layout/logs \
+    REPORTS_DIR=build/$(1)/layout/reports \
+    OBJECTS_DIR=build/$(1)/layout/objects \
+    SDC_FILE=$(SDC_$(1)) \
+    LEVEL_SDC_FILE=$(SDC_$(1)) \
+    OPENROAD_EXE=$(OPENROAD_EXE) \
+    MANUFACTURING_RULES=$(RULES) \
+    NUM_CORES=$(FLOW_THREADS)
+
+# $(call export_layout,LEVEL,STAGE) writes the stage's DEF and netlist beside its database.
+export_layout = \
+    ODB_FILE=build/$(1)/layout/results/$(2).odb DEF_FILE=build/$(1)/layout/results/$(2).def \
+        $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl > build/$(1)/layout/logs/$(2)_def.log 2>&1 && \
+    ODB_FILE=build/$(1)/layout/results/$(2).odb VERILOG_FILE=build/$(1)/layout/results/$(2).v \
+        $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_verilog.tcl > build/$(1)/layout/logs/$(2)_verilog.log 2>&1
+
+define level_rules
+RESULTS_$(1) := build/$(1)/layout/results
+
+# Synthesis
+build/$(1)/stamps/synth.sha: FORCE
+	@$$(call stamp,designs/$(1).json $$(call json_files,$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_THREADS) $$(RESETS_$(1)) $$(BLACKBOXES_$(1)))
+
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sha
+	@echo "synthesis of $(1)"
+	rm -rf build/$(1)/synth/stages
+	$$(call synthesize,$(1),build/$(1)/synth,$$(SDC_$(1)),$$(RESETS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)))
+	@cat build/$(1)/synth/cells.rpt
+
+.PHONY: synth-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+synth: synth-$(1)
+
+# Floorplan, from the synthesized netlist
+build/$(1)/stamps/floorplan.sha: FORCE build/$(1)/synth/$(1).v $$(RULES)
+	@$$(call stamp,build/$(1)/synth/$(1).v $$(SDC_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS) $$(FLOORPLAN_INPUTS_$(1)))
+
+$$(RESULTS_$(1))/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
+	@echo "floorplan of $(1)"
+	mkdir -p $$(RESULTS_$(1)) build/$(1)/layout/logs
+	cp build/$(1)/synth/$(1).v $$(RESULTS_$(1))/1_2_yosys.v
+	cp $$(SDC_$(1)) $$(RESULTS_$(1))/1_2_yosys.sdc
+	$$(call flow,$(1)) do-1_synth do-floorplan > build/$(1)/layout/logs/floorplan.log 2>&1 || \
+	    { tail -30 build/$(1)/layout/logs/floorplan.log; exit 1; }
+
+.PHONY: floorplan-$(1)
+floorplan-$(1): $$(RESULTS_$(1))/2_floorplan.odb
+floorplan: floorplan-$(1)
+
+# Placement, scan swap and stitch included
+build/$(1)/stamps/place.sha: FORCE $$(RESULTS_$(1))/2_floorplan.odb
+	@$$(call stamp,$$(RESULTS_$(1))/2_floorplan.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+
+$$(RESULTS_$(1))/3_place.odb $$(RESULTS_$(1))/3_place.def $$(RESULTS_$(1))/3_place.v &: build/$(1)/stamps/place.sha
+	@echo "placement of $(1)"
+	$$(call flow,$(1)) do-place > build/$(1)/layout/logs/place.log 2>&1 || \
+	    { tail -30 build/$(1)/layout/logs/place.log; exit 1; }
+	$$(call export_layout,$(1),3_place)
+
+.PHONY: place-$(1)
+place-$(1): $$(RESULTS_$(1))/3_place.odb
+place: place-$(1)
+
+# Clock tree
+build/$(1)/stamps/cts.sha: FORCE $$(RESULTS_$(1))/3_place.odb
+	@$$(call stamp,$$(RESULTS_$(1))/3_place.odb $$(SDC_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+
+$$(RESULTS_$(1))/4_cts.odb: build/$(1)/stamps/cts.sha
+	@echo "clock tree of $(1)"
+	$$(call flow,$(1)) do-cts > build/$(1)/layout/logs/cts.log 2>&1 || \
+	    { tail -30 build/$(1)/layout/logs/cts.log; exit 1; }
+
+.PHONY: cts-$(1)
+cts-$(1): $$(RESULTS_$(1))/4_cts.odb
+cts: cts-$(1)
+
+# Routing
+build/$(1)/stamps/route.sha: FORCE $$(RESULTS_$(1))/4_cts.odb
+	@$$(call stamp,$$(RESULTS_$(1))/4_cts.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+
+$$(RESULTS_$(1))/5_route.odb: build/$(1)/stamps/route.sha
+	@echo "routing of $(1)"
+	$$(call flow,$(1)) do-route > build/$(1)/layout/logs/route.log 2>&1 || \
+	    { tail -30 build/$(1)/layout/logs/route.log; exit 1; }
+
+.PHONY: route-$(1)
+route-$(1): $$(RESULTS_$(1))/5_route.odb
+route: route-$(1)
+
+# Fill, final report, DEF, netlist and GDS
+build/$(1)/stamps/finish.sha: FORCE $$(RESULTS_$(1))/5_route.odb
+	@$$(call stamp,$$(RESULTS_$(1))/5_route.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+
+$$(RESULTS_$(1))/6_final.odb $$(RESULTS_$(1))/6_final.def $$(RESULTS_$(1))/6_final.gds &: build/$(1)/stamps/finish.sha
+	@echo "finishing $(1)"
+	$$(call flow,$(1)) do-finish do-gds > build/$(1)/layout/logs/finish.log 2>&1 || \
+	    { tail -30 build/$(1)/layout/logs/finish.log; exit 1; }
+	$$(call export_layout,$(1),6_final)
+
+.PHONY: finish-$(1)
+finish-$(1): $$(RESULTS_$(1))/6_final.gds
+finish: finish-$(1)
+
+# Early sign-off on the placed DEF
+.PHONY: early-$(1)
+early-$(1): $$(RESULTS_$(1))/3_place.def
+	signoff run signoff/$(1).toml --early $$< --out build/signoff/early_$(1)
+early: early-$(1)
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: equiv-$(1)
+equiv-$(1): $$(RESULTS_$(1))/3_place.v build/$(1)/synth/$(1).v
+	@echo "equivalence of $(1): $$<"
+	$$(call equivalence,$(1),$$<,build/$(1)/equiv,$$(CLOCKS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)),build/$(1)/synth/stages)
+equiv: equiv-$(1)
+
+# Whole sign-off of the level, on its finished layout
+.PHONY: signoff-$(1)
+signoff-$(1): $$(RESULTS_$(1))/6_final.gds
+	signoff run signoff/$(1).toml
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow corner's clock-to-output.
+CHANNEL_VIEW_FILES := $(RESULTS_grebe_channel)/grebe_channel.lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS_grebe_channel)/grebe_channel_$(corner).lib)
+
+build/grebe_channel/stamps/views.sha: FORCE $(RESULTS_grebe_channel)/$(CHANNEL_ABSTRACT_SOURCE).odb $(RULES)
+	@$(call stamp,$(RESULTS_grebe_channel)/$(CHANNEL_ABSTRACT_SOURCE).odb flow/grebe_channel/config.mk $(FLOW_SCRIPTS),$(CHANNEL_ABSTRACT_SOURCE) $(VIEW_CORNERS))
+
+$(CHANNEL_VIEW_FILES) &: build/grebe_channel/stamps/views.sha
+	@echo "views of grebe_channel from $(CHANNEL_ABSTRACT_SOURCE)"
+	for corner in $(VIEW_CORNERS); do \
+	    $(call flow,grebe_channel) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	        ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
+	        > build/grebe_channel/layout/logs/views_$$corner.log 2>&1 || \
+	        { tail -30 build/grebe_channel/layout/logs/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views-grebe_channel
+views-grebe_channel: $(CHANNEL_VIEW_FILES)
+
+FLOORPLAN_INPUTS_grebe := $(CHANNEL_VIEW_FILES)
+build/grebe/stamps/floorplan.sha: $(CHANNEL_VIEW_FILES)
+
+# Floorplan and scan targets on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	    CHECK_LEVEL=$$level CHECK_CONFIG=flow/$$level/config.mk CHECK_DB=build/$$level/layout/results/3_place.odb \
+	        $(OPENROAD_EXE) -exit flow/scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Models and bench
+model:
+	$(MAKE) -C model
+
+bench:
+	tests/run_bench.sh
+
+# Whole sign-off at every level, partition first
+# The top is laid out against the views of the finished partition.
+signoff:
+	$(MAKE) --no-print-directory CHANNEL_ABSTRACT_SOURCE=6_final signoff-grebe_channel signoff-grebe
+
+# CI
+# Every step runs even after one fails, and the closing line counts them.
+CI_STEPS := \
+    "signoff run signoff/grebe_channel.toml --only lock,design,bench --out build/signoff/ci_grebe_channel" \
+    "signoff run signoff/grebe.toml --only lock,design,bench --out build/signoff/ci_grebe" \
+    "$(MAKE) --no-print-directory place-grebe_channel" \
+    "$(MAKE) --no-print-directory early-grebe_channel" \
+    "$(MAKE) --no-print-directory place-grebe" \
+    "$(MAKE) --no-print-directory early-grebe" \
+    "$(MAKE) --no-print-directory check-floorplan" \
+    "$(MAKE) --no-print-directory equiv-grebe_channel" \
+    "$(MAKE) --no-print-directory equiv-grebe"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if eval "$$step"; then result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    echo "== $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,89 @@
+# grebe top level, scan shift mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# Shift clocks
+# Chains 35 to 0 shift on clk and chain 36 on pclk, both at 100 MHz.
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Shift holds scan_en and test_mode at 1 for its whole length, so only scan
+# paths are timed through the flops and the synchronized resets stay inactive.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The stream-table and prefetch SRAMs have a typical view only, so they take 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {phy_* cpl_*}]
+
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Scan chains
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set_input_delay {*}$core -max 3000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 3000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb -max 3000 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb -max 3000 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
+
+# Functional ports
+# They carry nothing during shift, but the flops behind them still toggle, so
+# they take the scan budget and stay timed.
+set core_in [get_ports {s_axi_arvalid s_axi_araddr* s_axi_arid* s_axi_awvalid s_axi_awaddr* s_axi_awid*}]
+set_input_delay {*}$core -max 3000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set core_out [get_ports {s_axi_arready s_axi_awready cpl_* phy_*}]
+set_output_delay {*}$core -max 3000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+set_input_delay {*}$apb -max 3000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set apb_out [get_ports {apb_pready apb_prdata* apb_pslverr}]
+set_output_delay {*}$apb -max 3000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# Crossings between clk and pclk
+# The APB bridge keeps its four-phase handshake in shift. Its request,
+# acknowledge and held words keep the functional bound of one core cycle, and
+# hold between the two unrelated clocks has no meaning, so it is cut.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# APB response outputs
+# The bridge gates the core's held response onto the APB outputs only after
+# the acknowledge has passed its synchronizer on pclk, so the held word has a
+# whole pclk period to reach the pins. That period bounds these paths in
+# place of the core-cycle bound above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {apb_pready apb_prdata* apb_pslverr}]
+
+# Asynchronous resets
+# rst_n and presetn reach only the asynchronous clears of the reset
+# synchronizers, which test_mode bypasses in shift. The functional bound stays,
+# and removal against a clock that the reset does not follow has no meaning.
+set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

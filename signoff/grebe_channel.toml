@@ -1,0 +1,124 @@
+# Grebe-MSC channel partition: implementation settings
+include = "signoff/grebe_channel.limits.toml"
+design = "designs/grebe_channel.json"
+
+[files]
+synth = "build/grebe_channel/synth/grebe_channel.v"
+def = "build/grebe_channel/layout/results/6_final.def"
+gds = "build/grebe_channel/layout/results/6_final.gds"
+
+# functional mode: the flow's constraints with scan and test mode off
+[[mode]]
+name = "func"
+sdc = ["constraints/grebe_channel.sdc", "constraints/grebe_channel_func.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/grebe_channel_shift.sdc"]
+
+# Port budgets, derived in constraints/grebe_channel.sdc from the top's
+# flop-to-pin timing. Every port is captured or driven by a flop next to its
+# pin. In shift every port takes the scan budget of 3 ns.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "phy_*"
+output_ns = [0.0, 0.580]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ord_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "crd_*"
+output_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cpl_*"
+output_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.460]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# read and write backlogs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan muxes and chains are added in layout; the RTL has the scan ports with outputs tied low"
