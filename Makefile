@@ -224,6 +224,17 @@ check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
 	done; \
 	exit $$status
 
+# Slow-corner setup report of a saved stage, in the functional mode
+# Usage: make timing-LEVEL [TIMING_SOURCE=3_place]
+TIMING_SOURCE ?= 3_place
+.PHONY: $(foreach level,$(LEVELS),timing-$(level))
+$(foreach level,$(LEVELS),timing-$(level)): timing-%:
+	$(call flow,$*) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_SOURCE) \
+	    TIMING_SOURCE=$(TIMING_SOURCE) TIMING_MODE_SDC=constraints/$*_func.sdc \
+	    > build/$*/layout/logs/timing_$(TIMING_SOURCE).log 2>&1 || \
+	    { tail -30 build/$*/layout/logs/timing_$(TIMING_SOURCE).log; exit 1; }
+	@head -12 build/$*/layout/reports/$(TIMING_SOURCE)_timing_slow_$*_func.txt
+
 # Models and bench
 model:
 	$(MAKE) -C model
