@@ -57,16 +57,21 @@ module grebe
 
   localparam int REQUEST_BITS = 1 + CHANNEL_LINE_BITS + ID_BITS + BUCKET_BITS + SEQUENCE_BITS;
 
-  // Stages that the partition puts on rst_n before its own logic
-  localparam int CHANNEL_RESET_STAGES = 1;
-
   // resets
-  logic core_reset_sync_n;
-  logic apb_reset_n;
-  logic config_reset_n;
-  logic core_reset_centre_n;
-  logic [CHANNEL_RESET_STAGES:0] core_reset_pipe;
-  logic core_reset_n;
+  logic       core_reset_sync_n;
+  logic       apb_reset_n;
+  logic       config_reset_n;
+  logic       core_reset_centre_n;
+  logic       core_reset_pipe;
+  logic [7:0] core_reset_copy;
+  logic       read_intake_reset_n;
+  logic       read_ordering_reset_n;
+  logic       write_intake_reset_n;
+  logic       write_ordering_reset_n;
+  logic       stream_reset_n;
+  logic       prefetch_reset_n;
+  logic       register_reset_n;
+  logic       access_reset_n;
 
   grebe_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -89,16 +94,26 @@ module grebe
     .reset_out_n(config_reset_n)
   );
 
-  // Core reset pipeline. The centre stage feeds a stage next to each partition and the
-  // partition's own input stages, and the top's logic takes its reset at the same depth,
-  // so the whole core domain enters and leaves reset in one cycle.
+  // Core reset pipeline. The centre stage feeds a stage next to each partition, behind which
+  // the partition has its own input stage and the top's registers beside the partition have
+  // a copy of it. The top's centre units take their reset at the same depth, each from its
+  // own copy of the last stage, so the whole core domain enters and leaves reset in one
+  // cycle and no single stage drives the reset of the whole die.
   always_ff @(posedge clk) begin
     core_reset_centre_n <= core_reset_sync_n;
-    core_reset_pipe <= {core_reset_pipe[CHANNEL_RESET_STAGES-1:0], core_reset_centre_n};
+    core_reset_pipe <= core_reset_centre_n;
+    core_reset_copy <= {8{core_reset_pipe}};
   end
 
-  // test mode holds the core reset inactive, as the partition does after its input stage
-  assign core_reset_n = core_reset_pipe[CHANNEL_RESET_STAGES] || test_mode;
+  // test mode holds the core reset inactive so that scan controls every flop
+  assign read_intake_reset_n = core_reset_copy[0] || test_mode;
+  assign read_ordering_reset_n = core_reset_copy[1] || test_mode;
+  assign write_intake_reset_n = core_reset_copy[2] || test_mode;
+  assign write_ordering_reset_n = core_reset_copy[3] || test_mode;
+  assign stream_reset_n = core_reset_copy[4] || test_mode;
+  assign prefetch_reset_n = core_reset_copy[5] || test_mode;
+  assign register_reset_n = core_reset_copy[6] || test_mode;
+  assign access_reset_n = core_reset_copy[7] || test_mode;
 
   // APB bridge and registers
   logic        access_valid;
@@ -123,7 +138,7 @@ module grebe
     .apb_pslverr(apb_pslverr),
     .clk(clk),
     .config_reset_n(config_reset_n),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(access_reset_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_word(access_word),
@@ -166,6 +181,20 @@ module grebe
   logic [2:0]  prefetch_confidence;
   logic [2:0]  prefetch_depth;
 
+  // captured column-command reports, next to each partition
+  logic [CHANNELS-1:0]                        report_valid;
+  logic [CHANNELS-1:0]                        report_write;
+  logic [CHANNELS-1:0]                        report_prefetch;
+  logic [CHANNELS-1:0]                        report_last;
+  logic [CHANNELS-1:0][1:0]                   report_beat;
+  logic [CHANNELS-1:0][ID_BITS-1:0]           report_id;
+  logic [CHANNELS-1:0][CHANNEL_LINE_BITS-1:0] report_line;
+  logic [CHANNELS-1:0][BUCKET_BITS-1:0]       report_bucket;
+  logic [CHANNELS-1:0][SEQUENCE_BITS-1:0]     report_sequence;
+  logic [CHANNELS-1:0]                        report_retire_read;
+  logic [CHANNELS-1:0]                        report_retire_write;
+  logic [CHANNELS-1:0]                        report_retire;
+
   logic [CHANNELS-1:0] status_idle;
   logic [CHANNELS-1:0] status_write_mode;
   logic [CHANNELS-1:0] status_refresh;
@@ -177,7 +206,8 @@ module grebe
   grebe_registers u_registers (
     .clk(clk),
     .config_reset_n(config_reset_n),
-    .core_reset_n(core_reset_n),
+    .core_reset_n(register_reset_n),
+    .access_reset_n(access_reset_n),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_word(access_word),
@@ -189,7 +219,7 @@ module grebe
     .channel_write_mode(status_write_mode),
     .channel_refresh(status_refresh),
     .channel_recovery(status_recovery),
-    .column_event(cpl_valid),
+    .column_event(report_valid),
     .refresh_event(refresh_event),
     .channel_prefetch_drop(channel_prefetch_drop),
     .queue_prefetch_drop(queue_prefetch_drop),
@@ -307,105 +337,100 @@ module grebe
   logic [CHANNELS-1:0]                        sts_prefetch_drop;
 
   // AXI intake
-  logic [BUCKET_BITS-1:0] read_incoming_bucket;
-  logic                   read_incoming_blocked;
-  logic                   read_head_blocked_next;
-  logic                   read_head_valid;
-  logic [LINE_BITS-1:0]   read_head_line;
-  logic [ID_BITS-1:0]     read_head_id;
-  logic [BUCKET_BITS-1:0] read_head_bucket;
-  logic                   read_blocked;
-  logic [SEQUENCE_BITS-1:0] read_sequence;
-  logic                   read_pop;
-  logic [BUCKET_BITS-1:0] write_incoming_bucket;
-  logic                   write_incoming_blocked;
-  logic                   write_head_blocked_next;
-  logic                   write_head_valid;
-  logic [LINE_BITS-1:0]   write_head_line;
-  logic [ID_BITS-1:0]     write_head_id;
-  logic [BUCKET_BITS-1:0] write_head_bucket;
-  logic                   write_blocked;
-  logic [SEQUENCE_BITS-1:0] write_sequence;
-  logic                   write_pop;
-  logic [CHANNELS-1:0]    read_room;
-  logic [CHANNELS-1:0]    write_room;
-  logic                   sweep_active;
-  logic                   read_accept;
-  logic                   write_accept;
+  logic                         read_bucket_full_or_filling;
+  logic                         read_head_retiring;
+  logic                         read_head_valid;
+  logic [LINE_BITS-1:0]         read_head_line;
+  logic [ID_BITS-1:0]           read_head_id;
+  logic [BUCKET_BITS-1:0]       read_head_bucket;
+  logic [(1<<BUCKET_BITS)-1:0]  read_head_select;
+  logic                         read_blocked;
+  logic [SEQUENCE_BITS-1:0]     read_sequence;
+  logic                         read_pop;
+  logic                         write_bucket_full_or_filling;
+  logic                         write_head_retiring;
+  logic                         write_head_valid;
+  logic [LINE_BITS-1:0]         write_head_line;
+  logic [ID_BITS-1:0]           write_head_id;
+  logic [BUCKET_BITS-1:0]       write_head_bucket;
+  logic [(1<<BUCKET_BITS)-1:0]  write_head_select;
+  logic                         write_blocked;
+  logic [SEQUENCE_BITS-1:0]     write_sequence;
+  logic                         write_pop;
+  logic [CHANNELS-1:0]          read_room;
+  logic [CHANNELS-1:0]          write_room;
+  logic                         sweep_active;
+  logic                         read_accept;
+  logic                         write_accept;
 
   assign read_accept = enable && !(|status_recovery) && !sweep_active && (&read_room);
   assign write_accept = enable && !(|status_recovery) && !sweep_active && (&write_room);
 
   grebe_axi_intake u_read_intake (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(read_intake_reset_n),
     .axi_valid(s_axi_arvalid),
     .axi_ready(s_axi_arready),
     .axi_addr(s_axi_araddr),
     .axi_id(s_axi_arid),
     .accept_enable(read_accept),
-    .incoming_bucket(read_incoming_bucket),
-    .incoming_blocked(read_incoming_blocked),
-    .head_blocked_next(read_head_blocked_next),
+    .bucket_full_or_filling(read_bucket_full_or_filling),
+    .head_retiring(read_head_retiring),
     .head_valid(read_head_valid),
     .head_line(read_head_line),
     .head_id(read_head_id),
     .head_bucket(read_head_bucket),
+    .head_select(read_head_select),
     .head_pop(read_pop)
   );
 
   grebe_axi_intake u_write_intake (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(write_intake_reset_n),
     .axi_valid(s_axi_awvalid),
     .axi_ready(s_axi_awready),
     .axi_addr(s_axi_awaddr),
     .axi_id(s_axi_awid),
     .accept_enable(write_accept),
-    .incoming_bucket(write_incoming_bucket),
-    .incoming_blocked(write_incoming_blocked),
-    .head_blocked_next(write_head_blocked_next),
+    .bucket_full_or_filling(write_bucket_full_or_filling),
+    .head_retiring(write_head_retiring),
     .head_valid(write_head_valid),
     .head_line(write_head_line),
     .head_id(write_head_id),
     .head_bucket(write_head_bucket),
+    .head_select(write_head_select),
     .head_pop(write_pop)
   );
 
   // ordering
-  logic [CHANNELS-1:0]                  retire_valid;
-  logic [CHANNELS-1:0]                  retire_write;
-  logic [CHANNELS-1:0][BUCKET_BITS-1:0] retire_bucket;
-  logic [CHANNELS-1:0][SEQUENCE_BITS-1:0] retire_sequence;
-
   grebe_ordering u_read_ordering (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(read_ordering_reset_n),
     .head_bucket(read_head_bucket),
+    .head_select(read_head_select),
     .blocked(read_blocked),
     .sequence_number(read_sequence),
     .pop(read_pop),
-    .incoming_bucket(read_incoming_bucket),
-    .incoming_blocked(read_incoming_blocked),
-    .head_blocked_next(read_head_blocked_next),
-    .retire_valid(retire_valid & ~retire_write),
-    .retire_bucket(retire_bucket),
-    .retire_sequence(retire_sequence)
+    .bucket_full_or_filling(read_bucket_full_or_filling),
+    .head_retiring(read_head_retiring),
+    .retire_valid(report_retire_read),
+    .retire_bucket(report_bucket),
+    .retire_sequence(report_sequence)
   );
 
   grebe_ordering u_write_ordering (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(write_ordering_reset_n),
     .head_bucket(write_head_bucket),
+    .head_select(write_head_select),
     .blocked(write_blocked),
     .sequence_number(write_sequence),
     .pop(write_pop),
-    .incoming_bucket(write_incoming_bucket),
-    .incoming_blocked(write_incoming_blocked),
-    .head_blocked_next(write_head_blocked_next),
-    .retire_valid(retire_valid & retire_write),
-    .retire_bucket(retire_bucket),
-    .retire_sequence(retire_sequence)
+    .bucket_full_or_filling(write_bucket_full_or_filling),
+    .head_retiring(write_head_retiring),
+    .retire_valid(report_retire_write),
+    .retire_bucket(report_bucket),
+    .retire_sequence(report_sequence)
   );
 
   assign read_pop = read_head_valid && !read_blocked;
@@ -437,11 +462,11 @@ module grebe
   logic [63:0]          queue_write_data;
   logic                 prefetch_head_valid;
   logic [LINE_BITS-1:0] prefetch_head_line;
-  logic [CHANNELS-1:0]  prefetch_taken;
+  logic [CHANNELS-1:0]  prefetch_grant;
 
   grebe_stream_table u_stream_table (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(stream_reset_n),
     .enable(prefetch_enable),
     .confidence_threshold(prefetch_confidence),
     .depth(prefetch_depth),
@@ -484,7 +509,7 @@ module grebe
 
   grebe_prefetch_queue u_prefetch (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(prefetch_reset_n),
     .enable(prefetch_enable),
     .push_valid(candidate_valid),
     .push_line(candidate_line),
@@ -497,7 +522,7 @@ module grebe
     .write_data(queue_write_data),
     .head_valid(prefetch_head_valid),
     .head_line(prefetch_head_line),
-    .head_pop(|prefetch_taken)
+    .head_pop(|prefetch_grant)
   );
 
   grebe_sram_128x64 u_prefetch_queue (
@@ -511,21 +536,43 @@ module grebe
     .write_data(queue_write_data)
   );
 
-  // dispatch and the register stage next to each partition
+  // dispatch and the registers next to each partition
+  logic [CHANNELS-1:0] dispatch_reset_n;
+  logic [CHANNELS-1:0] read_valid;
+  logic [CHANNELS-1:0] write_valid;
+  logic [CHANNELS-1:0] prefetch_open;
+  logic [CHANNELS-1:0] read_credit_left;
+  logic [CHANNELS-1:0] write_credit_left;
+
+  assign report_retire = report_retire_read | report_retire_write;
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
+    assign read_valid[channel] = read_pop && read_head_line[1:0] == 2'(channel);
+    assign write_valid[channel] = write_pop && write_head_line[1:0] == 2'(channel);
+
+    // The prefetch grant is formed here from the dispatch unit's flags and the demand
+    // requests leaving the intake, so that the pop of the prefetch queue does not wait for
+    // a round trip to the dispatch units at the partitions.
+    assign prefetch_grant[channel] = prefetch_head_valid && prefetch_head_line[1:0] == 2'(channel)
+                                   && prefetch_open[channel]
+                                   && !(read_valid[channel] && read_credit_left[channel])
+                                   && !(write_valid[channel] && write_credit_left[channel]);
+
     grebe_dispatch u_dispatch (
       .clk(clk),
-      .rst_n(core_reset_n),
-      .read_valid(read_pop && read_head_line[1:0] == 2'(channel)),
+      .rst_n(dispatch_reset_n[channel]),
+      .read_valid(read_valid[channel]),
       .read_request(read_request),
-      .write_valid(write_pop && write_head_line[1:0] == 2'(channel)),
+      .write_valid(write_valid[channel]),
       .write_request(write_request),
       .read_room(read_room[channel]),
       .write_room(write_room[channel]),
-      .prefetch_valid(prefetch_head_valid && prefetch_head_line[1:0] == 2'(channel)),
+      .prefetch_open(prefetch_open[channel]),
+      .read_credit_left(read_credit_left[channel]),
+      .write_credit_left(write_credit_left[channel]),
+      .prefetch_grant(prefetch_grant[channel]),
       .prefetch_line(prefetch_head_line[LINE_BITS-1:2]),
       .prefetch_map(working_map),
-      .prefetch_taken(prefetch_taken[channel]),
       .credit_read(credit_read[channel]),
       .credit_write(credit_write[channel]),
       .credit_prefetch(credit_prefetch[channel]),
@@ -546,9 +593,10 @@ module grebe
       .CONFIG_BITS($bits(configuration))
     ) u_partition_port (
       .clk(clk),
+      .test_mode(test_mode),
       .core_reset_centre_n(core_reset_centre_n),
-      .rst_n(core_reset_n),
       .channel_rst_n(channel_rst_n[channel]),
+      .dispatch_reset_n(dispatch_reset_n[channel]),
       .configuration(configuration),
       .channel_configuration(channel_configuration[channel]),
       .crd_read(crd_read[channel]),
@@ -569,7 +617,35 @@ module grebe
       .status_refresh(status_refresh[channel]),
       .status_recovery(status_recovery[channel]),
       .prefetch_drop(channel_prefetch_drop[channel]),
-      .refresh_event(refresh_event[channel])
+      .refresh_event(refresh_event[channel]),
+      .cpl_valid(channel_cpl_valid[channel]),
+      .cpl_write(channel_cpl_write[channel]),
+      .cpl_prefetch(channel_cpl_prefetch[channel]),
+      .cpl_last(channel_cpl_last[channel]),
+      .cpl_beat(channel_cpl_beat[channel]),
+      .cpl_id(channel_cpl_id[channel]),
+      .cpl_line(channel_cpl_line[channel]),
+      .cpl_bucket(channel_cpl_bucket[channel]),
+      .cpl_sequence(channel_cpl_sequence[channel]),
+      .report_valid(report_valid[channel]),
+      .report_write(report_write[channel]),
+      .report_prefetch(report_prefetch[channel]),
+      .report_last(report_last[channel]),
+      .report_beat(report_beat[channel]),
+      .report_id(report_id[channel]),
+      .report_line(report_line[channel]),
+      .report_bucket(report_bucket[channel]),
+      .report_sequence(report_sequence[channel]),
+      .report_retire_read(report_retire_read[channel]),
+      .report_retire_write(report_retire_write[channel]),
+      .slot_retire(report_retire),
+      .slot_write(report_write),
+      .slot_bucket(report_bucket),
+      .slot_sequence(report_sequence),
+      .ord_valid(ord_valid[channel]),
+      .ord_write(ord_write[channel]),
+      .ord_bucket(ord_bucket[channel]),
+      .ord_sequence(ord_sequence[channel])
     );
 
     assign {
@@ -584,37 +660,17 @@ module grebe
       cfg_read_batch[channel], cfg_starve_age[channel], cfg_write_age[channel],
       cfg_read_age[channel]
     } = channel_configuration[channel];
-  end
 
-  // completions and the retirement broadcast
-  grebe_completion u_completion (
-    .clk(clk),
-    .rst_n(core_reset_n),
-    .channel_valid(channel_cpl_valid),
-    .channel_write(channel_cpl_write),
-    .channel_prefetch(channel_cpl_prefetch),
-    .channel_last(channel_cpl_last),
-    .channel_beat(channel_cpl_beat),
-    .channel_id(channel_cpl_id),
-    .channel_line(channel_cpl_line),
-    .channel_bucket(channel_cpl_bucket),
-    .channel_sequence(channel_cpl_sequence),
-    .cpl_valid(cpl_valid),
-    .cpl_write(cpl_write),
-    .cpl_prefetch(cpl_prefetch),
-    .cpl_last(cpl_last),
-    .cpl_beat(cpl_beat),
-    .cpl_id(cpl_id),
-    .cpl_line(cpl_line),
-    .retire_valid(retire_valid),
-    .retire_write(retire_write),
-    .retire_bucket(retire_bucket),
-    .retire_sequence(retire_sequence),
-    .ord_valid(ord_valid),
-    .ord_write(ord_write),
-    .ord_bucket(ord_bucket),
-    .ord_sequence(ord_sequence)
-  );
+    // completion port, with the channel as addr[8:7]
+    assign cpl_valid[channel] = report_valid[channel];
+    assign cpl_write[channel] = report_write[channel];
+    assign cpl_prefetch[channel] = report_prefetch[channel];
+    assign cpl_last[channel] = report_last[channel];
+    assign cpl_beat[2*channel +: 2] = report_beat[channel];
+    assign cpl_id[ID_BITS*channel +: ID_BITS] = report_id[channel];
+    assign cpl_line[LINE_BITS*channel +: LINE_BITS] = {report_line[channel],
+                                                       report_valid[channel] ? 2'(channel) : 2'd0};
+  end
 
   // the top's own scan chains are stitched in the layout
   assign scan_out[36:32] = '0;

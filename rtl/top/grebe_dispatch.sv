@@ -2,7 +2,8 @@
 // credit counters for each request kind, and the dispatch register next to the partition.
 // A demand request for an idle channel passes its empty queue and reaches the dispatch
 // register in the cycle after its handshake. Reads and writes take turns when both can go,
-// and a prefetch goes only when no demand request can.
+// and a prefetch goes only when no demand request can. The top decides the prefetch grant
+// from this unit's registered state, so that the prefetch queue's pop stays next to it.
 module grebe_dispatch
   import grebe_pkg::*;
 #(
@@ -19,11 +20,14 @@ module grebe_dispatch
   output logic                         read_room,
   output logic                         write_room,
 
-  // prefetch candidate
-  input  logic                         prefetch_valid,
+  // Prefetch candidate. Open means that a prefetch can go unless a demand request arrives
+  // that has a credit, and the credit flags tell the top which arrivals have one.
+  output logic                         prefetch_open,
+  output logic                         read_credit_left,
+  output logic                         write_credit_left,
+  input  logic                         prefetch_grant,
   input  logic [CHANNEL_LINE_BITS-1:0] prefetch_line,
   input  logic                         prefetch_map,
-  output logic                         prefetch_taken,
 
   // credits returned by the partition
   input  logic                         credit_read,
@@ -66,7 +70,6 @@ module grebe_dispatch
   logic [4:0]                   prefetch_credits;
   logic                         read_ready;
   logic                         write_ready;
-  logic                         prefetch_ready;
   logic                         grant_read;
   logic                         grant_write;
   logic                         grant_prefetch;
@@ -123,13 +126,17 @@ module grebe_dispatch
   assign write_candidate = write_empty ? write_request : write_head;
 
   // arbiter
-  assign read_ready = read_candidate_valid && read_credits != 8'd0;
-  assign write_ready = write_candidate_valid && write_credits != 8'd0;
-  assign prefetch_ready = prefetch_valid && prefetch_credits != 5'd0;
+  assign read_credit_left = read_credits != 8'd0;
+  assign write_credit_left = write_credits != 8'd0;
+  assign read_ready = read_candidate_valid && read_credit_left;
+  assign write_ready = write_candidate_valid && write_credit_left;
   assign grant_read = read_ready && (!write_ready || last_write);
   assign grant_write = write_ready && (!read_ready || !last_write);
-  assign grant_prefetch = prefetch_ready && !read_ready && !write_ready;
-  assign prefetch_taken = grant_prefetch;
+
+  // prefetch, granted by the top only when no demand request can go
+  assign prefetch_open = prefetch_credits != 5'd0 && !(!read_empty && read_credit_left)
+                       && !(!write_empty && write_credit_left);
+  assign grant_prefetch = prefetch_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,5 +230,14 @@ module grebe_dispatch
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && prefetch_grant) begin
+      assert (prefetch_credits != 5'd0 && !read_ready && !write_ready)
+        else $error("prefetch granted while a demand request can go or no credit is left");
+    end
+  end
+`endif
 
 endmodule

@@ -3,31 +3,31 @@
 // request, which the top learns when it registers a last-column report. The bucket holds
 // next - retired - 1 requests (mod 64), so it is full with 63 when the two are equal. A
 // request leaving the intake register takes its bucket's next sequence unless the bucket is
-// full, and the intake is also told how each bucket will stand in the next cycle.
+// full, and the intake is told whether a request it takes now could be held back.
 module grebe_ordering
   import grebe_pkg::*;
-(
+#(
+  localparam int BUCKETS = 1 << BUCKET_BITS
+) (
   input  logic                                   clk,
   input  logic                                   rst_n,
 
-  // request in the intake register
+  // request in the intake register, its bucket also as a one-hot select
   input  logic [BUCKET_BITS-1:0]                 head_bucket,
+  input  logic [BUCKETS-1:0]                     head_select,
   output logic                                   blocked,
   output logic [SEQUENCE_BITS-1:0]               sequence_number,
   input  logic                                   pop,
 
-  // next cycle, for the registered ready signal
-  input  logic [BUCKET_BITS-1:0]                 incoming_bucket,
-  output logic                                   incoming_blocked,
-  output logic                                   head_blocked_next,
+  // for the registered ready signal
+  output logic                                   bucket_full_or_filling,
+  output logic                                   head_retiring,
 
   // last-column reports of this direction, as the top registers them
   input  logic [CHANNELS-1:0]                    retire_valid,
   input  logic [CHANNELS-1:0][BUCKET_BITS-1:0]   retire_bucket,
   input  logic [CHANNELS-1:0][SEQUENCE_BITS-1:0] retire_sequence
 );
-
-  localparam int BUCKETS = 1 << BUCKET_BITS;
 
   logic [BUCKETS-1:0][SEQUENCE_BITS-1:0] next_sequence;
   logic [BUCKETS-1:0][SEQUENCE_BITS-1:0] retired_sequence;
@@ -40,8 +40,14 @@ module grebe_ordering
   logic [BUCKETS-1:0]                    taken;
 
   // intake register
-  assign blocked = full[head_bucket];
-  assign sequence_number = next_sequence[head_bucket];
+  assign blocked = |(full & head_select);
+
+  always_comb begin
+    sequence_number = '0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      sequence_number |= head_select[bucket] ? next_sequence[bucket] : '0;
+    end
+  end
 
   // retirements, at most one per bucket in a cycle because a bucket's requests retire in order
   always_comb begin
@@ -61,7 +67,7 @@ module grebe_ordering
   // registered sequences.
   always_comb begin
     for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-      taken[bucket] = pop && head_bucket == BUCKET_BITS'(bucket);
+      taken[bucket] = pop && head_select[bucket];
       full_next[bucket] = !retiring[bucket] && (taken[bucket] ? almost_full[bucket] : full[bucket]);
       if (retiring[bucket]) begin
         almost_full_next[bucket] = taken[bucket] ? almost_full[bucket] : full[bucket];
@@ -73,8 +79,18 @@ module grebe_ordering
     end
   end
 
-  assign incoming_blocked = full_next[incoming_bucket];
-  assign head_blocked_next = full_next[head_bucket];
+  // Some bucket is full, or the request leaving now fills its bucket. Retirements are left
+  // out to keep the completion capture off this path, so the flag may stay set for one
+  // cycle after a full bucket has retired a request.
+  assign bucket_full_or_filling = |full || (pop && |(almost_full & head_select));
+
+  // A request of the waiting request's bucket retires, so it can leave in the next cycle.
+  always_comb begin
+    head_retiring = 1'b0;
+    for (int slot = 0; slot < CHANNELS; slot++) begin
+      head_retiring |= retire_valid[slot] && retire_bucket[slot] == head_bucket;
+    end
+  end
 
   // After a reset every bucket starts at sequence 0, with 63 as its last retired sequence.
   always_ff @(posedge clk) begin
@@ -84,8 +100,10 @@ module grebe_ordering
       full <= '0;
       almost_full <= '0;
     end else begin
-      if (pop) begin
-        next_sequence[head_bucket] <= sequence_number + SEQUENCE_BITS'(1);
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        if (taken[bucket]) begin
+          next_sequence[bucket] <= next_sequence[bucket] + SEQUENCE_BITS'(1);
+        end
       end
       retired_sequence <= retired_next;
       full <= full_next;
@@ -98,6 +116,10 @@ module grebe_ordering
   // with the sequences
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      if (pop) begin
+        assert ($onehot(head_select))
+          else $error("bucket select of the leaving request is not one-hot");
+      end
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
         assert (full[bucket] == (next_sequence[bucket] == retired_sequence[bucket])
                 && almost_full[bucket] == (next_sequence[bucket] + SEQUENCE_BITS'(1) == retired_sequence[bucket]))

@@ -9,6 +9,9 @@ module grebe_registers
   input  logic        config_reset_n,
   input  logic        core_reset_n,
 
+  // the same core reset from a copy of its own, which only the access error reads
+  input  logic        access_reset_n,
+
   // access from the bridge
   input  logic        access_valid,
   input  logic        access_write,
@@ -92,7 +95,8 @@ module grebe_registers
   logic [31:0] sched2_value;
   logic [31:0] prefetch_value;
   logic [31:0] strobe_mask;
-  logic [31:0] merged;
+  logic [31:0] kept_mask;
+  logic [31:0] strobed_data;
   logic [31:0] read_value;
   logic        listed;
   logic        read_only;
@@ -102,6 +106,8 @@ module grebe_registers
 
   logic [3:0][31:0] column_count;
   logic [3:0][31:0] refresh_count;
+  logic [3:0][3:1]  column_low_ones;
+  logic [3:0][3:1]  refresh_low_ones;
   logic [31:0]      drop_count;
   logic [3:0]       column_event_q;
   logic [3:0]       refresh_event_q;
@@ -119,9 +125,11 @@ module grebe_registers
   assign sched2_value = {8'd0, read_age, write_age, starve_age};
   assign prefetch_value = {25'd0, prefetch_depth, 1'b0, prefetch_confidence};
 
-  // byte strobes over the addressed register's current value
+  // Byte strobes. Each field merges the strobed bytes into its own value, so that the read
+  // multiplexer stays out of the write path.
   assign strobe_mask = {{8{access_strobe[3]}}, {8{access_strobe[2]}}, {8{access_strobe[1]}}, {8{access_strobe[0]}}};
-  assign merged = (read_value & ~strobe_mask) | (access_wdata & strobe_mask);
+  assign kept_mask = ~strobe_mask;
+  assign strobed_data = access_wdata & strobe_mask;
 
   // decode and read data
   always_comb begin
@@ -168,7 +176,7 @@ module grebe_registers
     endcase
   end
 
-  assign access_error = !core_reset_n || !listed || (access_write && read_only);
+  assign access_error = !access_reset_n || !listed || (access_write && read_only);
   assign access_rdata = access_error ? 32'd0 : (access_write ? 32'd0 : read_value);
   assign write_allowed = access_valid && access_write && !access_error;
   assign write_ctrl = write_allowed && access_word == WORD_CTRL;
@@ -209,52 +217,52 @@ module grebe_registers
     end else if (write_allowed) begin
       case (access_word)
         WORD_CTRL: begin
-          enable <= merged[0];
-          refresh_enable <= merged[1];
-          refresh_burst <= merged[3:2];
-          ctrl_map_select <= merged[4];
-          prefetch_enable <= merged[5];
+          enable <= (enable & kept_mask[0]) | strobed_data[0];
+          refresh_enable <= (refresh_enable & kept_mask[1]) | strobed_data[1];
+          refresh_burst <= (refresh_burst & kept_mask[3:2]) | strobed_data[3:2];
+          ctrl_map_select <= (ctrl_map_select & kept_mask[4]) | strobed_data[4];
+          prefetch_enable <= (prefetch_enable & kept_mask[5]) | strobed_data[5];
         end
         WORD_TIMING0: begin
-          t_ccd_s <= merged[3:0];
-          t_ccd_l <= merged[7:4];
-          t_rrd_s <= merged[11:8];
-          t_rrd_l <= merged[15:12];
-          t_rtp <= merged[19:16];
-          t_faw <= merged[29:24];
+          t_ccd_s <= (t_ccd_s & kept_mask[3:0]) | strobed_data[3:0];
+          t_ccd_l <= (t_ccd_l & kept_mask[7:4]) | strobed_data[7:4];
+          t_rrd_s <= (t_rrd_s & kept_mask[11:8]) | strobed_data[11:8];
+          t_rrd_l <= (t_rrd_l & kept_mask[15:12]) | strobed_data[15:12];
+          t_rtp <= (t_rtp & kept_mask[19:16]) | strobed_data[19:16];
+          t_faw <= (t_faw & kept_mask[29:24]) | strobed_data[29:24];
         end
         WORD_TIMING1: begin
-          t_rcd <= merged[5:0];
-          t_rp <= merged[13:8];
-          t_ras <= merged[22:16];
-          t_rc <= merged[30:24];
+          t_rcd <= (t_rcd & kept_mask[5:0]) | strobed_data[5:0];
+          t_rp <= (t_rp & kept_mask[13:8]) | strobed_data[13:8];
+          t_ras <= (t_ras & kept_mask[22:16]) | strobed_data[22:16];
+          t_rc <= (t_rc & kept_mask[30:24]) | strobed_data[30:24];
         end
         WORD_TIMING2: begin
-          t_wtr_s <= merged[4:0];
-          t_wtr_l <= merged[12:8];
-          t_rtw <= merged[20:16];
-          t_wr <= merged[29:24];
+          t_wtr_s <= (t_wtr_s & kept_mask[4:0]) | strobed_data[4:0];
+          t_wtr_l <= (t_wtr_l & kept_mask[12:8]) | strobed_data[12:8];
+          t_rtw <= (t_rtw & kept_mask[20:16]) | strobed_data[20:16];
+          t_wr <= (t_wr & kept_mask[29:24]) | strobed_data[29:24];
         end
         WORD_TIMING3: begin
-          t_rfcab <= merged[8:0];
-          t_refi <= merged[31:16];
+          t_rfcab <= (t_rfcab & kept_mask[8:0]) | strobed_data[8:0];
+          t_refi <= (t_refi & kept_mask[31:16]) | strobed_data[31:16];
         end
         WORD_SCHED0: begin
-          write_high <= merged[7:0];
-          write_low <= merged[15:8];
+          write_high <= (write_high & kept_mask[7:0]) | strobed_data[7:0];
+          write_low <= (write_low & kept_mask[15:8]) | strobed_data[15:8];
         end
         WORD_SCHED1: begin
-          write_batch <= merged[9:0];
-          read_batch <= merged[25:16];
+          write_batch <= (write_batch & kept_mask[9:0]) | strobed_data[9:0];
+          read_batch <= (read_batch & kept_mask[25:16]) | strobed_data[25:16];
         end
         WORD_SCHED2: begin
-          starve_age <= merged[7:0];
-          write_age <= merged[15:8];
-          read_age <= merged[23:16];
+          starve_age <= (starve_age & kept_mask[7:0]) | strobed_data[7:0];
+          write_age <= (write_age & kept_mask[15:8]) | strobed_data[15:8];
+          read_age <= (read_age & kept_mask[23:16]) | strobed_data[23:16];
         end
         WORD_PREFETCH: begin
-          prefetch_confidence <= merged[2:0];
-          prefetch_depth <= merged[6:4];
+          prefetch_confidence <= (prefetch_confidence & kept_mask[2:0]) | strobed_data[2:0];
+          prefetch_depth <= (prefetch_depth & kept_mask[6:4]) | strobed_data[6:4];
         end
         default: begin
         end
@@ -268,8 +276,8 @@ module grebe_registers
       refresh_request <= 1'b0;
       precharge_request <= 1'b0;
     end else begin
-      refresh_request <= write_ctrl && merged[8];
-      precharge_request <= write_ctrl && merged[9];
+      refresh_request <= write_ctrl && strobed_data[8];
+      precharge_request <= write_ctrl && strobed_data[9];
     end
   end
 
@@ -278,10 +286,29 @@ module grebe_registers
   always_ff @(posedge clk) begin
     if (!config_reset_n && !core_reset_n) begin
       working_map <= 1'b0;
-    end else if (write_ctrl && !enable && merged[0]) begin
-      working_map <= merged[4];
+    end else if (write_ctrl && !enable && strobed_data[0]) begin
+      working_map <= (ctrl_map_select & kept_mask[4]) | strobed_data[4];
     end
   end
+
+  // Event counters. Byte k counts up with an event while all bytes below it are ones, which
+  // a flag for each byte records from the count before, so no carry runs from byte to byte.
+  function automatic logic [31:0] count_event(input logic [31:0] count, input logic [3:1] low_ones);
+    logic [31:0] counted;
+    counted[7:0] = count[7:0] + 8'd1;
+    counted[15:8] = count[15:8] + 8'(low_ones[1]);
+    counted[23:16] = count[23:16] + 8'(low_ones[2]);
+    counted[31:24] = count[31:24] + 8'(low_ones[3]);
+    return counted;
+  endfunction
+
+  function automatic logic [3:1] low_ones_after_event(input logic [23:0] count);
+    logic [3:1] low_ones;
+    low_ones[1] = &count[7:1] && !count[0];
+    low_ones[2] = &count[15:1] && !count[0];
+    low_ones[3] = &count[23:1] && !count[0];
+    return low_ones;
+  endfunction
 
   // status counters, cleared by either reset
   always_ff @(posedge clk) begin
@@ -291,6 +318,8 @@ module grebe_registers
       drop_increment_q <= '0;
       column_count <= '0;
       refresh_count <= '0;
+      column_low_ones <= '0;
+      refresh_low_ones <= '0;
       drop_count <= '0;
     end else begin
       column_event_q <= column_event;
@@ -299,11 +328,32 @@ module grebe_registers
                         + 3'(channel_prefetch_drop[2]) + 3'(channel_prefetch_drop[3])
                         + 3'(queue_prefetch_drop);
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        column_count[channel] <= column_count[channel] + 32'(column_event_q[channel]);
-        refresh_count[channel] <= refresh_count[channel] + 32'(refresh_event_q[channel]);
+        if (column_event_q[channel]) begin
+          column_count[channel] <= count_event(column_count[channel], column_low_ones[channel]);
+          column_low_ones[channel] <= low_ones_after_event(column_count[channel][23:0]);
+        end
+        if (refresh_event_q[channel]) begin
+          refresh_count[channel] <= count_event(refresh_count[channel], refresh_low_ones[channel]);
+          refresh_low_ones[channel] <= low_ones_after_event(refresh_count[channel][23:0]);
+        end
       end
       drop_count <= drop_count + 32'(drop_increment_q);
     end
   end
+
+`ifndef SYNTHESIS
+  // each flag tells whether the bytes below its own are all ones
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (config_reset_n && core_reset_n) begin
+        assert (column_low_ones[channel] == {&column_count[channel][23:0], &column_count[channel][15:0],
+                                             &column_count[channel][7:0]}
+                && refresh_low_ones[channel] == {&refresh_count[channel][23:0], &refresh_count[channel][15:0],
+                                                 &refresh_count[channel][7:0]})
+          else $error("counter flags of channel %0d disagree with the counts", channel);
+      end
+    end
+  end
+`endif
 
 endmodule
