@@ -235,6 +235,7 @@ module grebe_channel
   logic [SEQUENCE_BITS-1:0] insert_predecessor;
   logic [7:0]               queued_writes;
   logic                     intake_empty;
+  logic                     write_mode;
 
   // column grant, selected from its entry
   logic                     column_valid;
@@ -279,6 +280,7 @@ module grebe_channel
     .leave_write(column_write),
     .leave_prefetch(column_prefetch),
     .age_tick(age_tick),
+    .write_mode(write_mode),
     .insert(insert),
     .insert_write(insert_write),
     .insert_prefetch(insert_prefetch),
@@ -355,9 +357,7 @@ module grebe_channel
   logic [ENTRIES-1:0] entry_started;
   logic [3:0]         entry_bank [ENTRIES];
   logic [ENTRIES-1:0] ahead [ENTRIES];
-  logic [ENTRIES-1:0] oldest_timed_out;
-  logic [15:0]        oldest_hit_bank;
-  logic [15:0]        blocking_bank;
+  logic [15:0]        blocking_bank [2];
   logic [15:0]        timed_out_hit_bank [2];
   logic [15:0]        started_hit_bank;
   logic [15:0]        demand_hit_bank [2];
@@ -368,7 +368,7 @@ module grebe_channel
   logic               prefetch_held;
   logic               read_aged;
   logic               write_aged;
-  logic [1:0]         timed_out_unserved;
+  logic               oldest_served;
   logic [1:0]         started_lines;
   logic               draining;
   logic               read_hit_ready;
@@ -392,9 +392,9 @@ module grebe_channel
   logic [15:0]         activate_ready;
   logic [15:0]         precharge_ready;
   logic                precharge_all_ready;
+  logic [15:0]         recent_column;
   logic [3:0]          read_group_ready;
   logic [3:0]          write_group_ready;
-  logic                write_mode;
   logic                batch_start;
   logic                hold;
   logic                refresh_issue;
@@ -443,8 +443,6 @@ module grebe_channel
     .entry_started(entry_started),
     .entry_bank(entry_bank),
     .ahead(ahead),
-    .oldest_timed_out(oldest_timed_out),
-    .oldest_hit_bank(oldest_hit_bank),
     .blocking_bank(blocking_bank),
     .timed_out_hit_bank(timed_out_hit_bank),
     .started_hit_bank(started_hit_bank),
@@ -456,7 +454,7 @@ module grebe_channel
     .prefetch_held(prefetch_held),
     .read_aged(read_aged),
     .write_aged(write_aged),
-    .timed_out_unserved(timed_out_unserved),
+    .oldest_served(oldest_served),
     .started_lines(started_lines),
     .column_valid(column_valid),
     .column_write(column_write),
@@ -509,6 +507,7 @@ module grebe_channel
     .activate_ready(activate_ready),
     .precharge_ready(precharge_ready),
     .precharge_all_ready(precharge_all_ready),
+    .recent_column(recent_column),
     .read_group_ready(read_group_ready),
     .write_group_ready(write_group_ready)
   );
@@ -546,10 +545,8 @@ module grebe_channel
     .write_hit_ready(write_hit_ready),
     .read_aged(read_aged),
     .write_aged(write_aged),
-    .timed_out_unserved(timed_out_unserved),
+    .oldest_served(oldest_served),
     .started_lines(started_lines),
-    .oldest_exists(|oldest_timed_out),
-    .oldest_write(|(oldest_timed_out & entry_write)),
     .queued_writes(queued_writes),
     .column_valid(column_valid),
     .column_write(column_write),
@@ -584,7 +581,6 @@ module grebe_channel
     .entry_started(entry_started),
     .entry_bank(entry_bank),
     .ahead(ahead),
-    .oldest_timed_out(oldest_timed_out),
     .write_mode(write_mode),
     .draining(draining),
     .hold(hold),
@@ -616,7 +612,6 @@ module grebe_channel
     .entry_timed_out(entry_timed_out),
     .entry_bank(entry_bank),
     .ahead(ahead),
-    .oldest_hit_bank(oldest_hit_bank),
     .write_mode(write_mode),
     .hold(hold),
     .demand_was_ready(demand_was_ready),
@@ -629,6 +624,7 @@ module grebe_channel
     .bank_open(bank_open),
     .activate_ready(activate_ready),
     .precharge_ready(precharge_ready),
+    .recent_column(recent_column),
     .activate_valid(row_valid && row_command == ROW_ACT),
     .row_names_bank(row_names_bank),
     .row_all_banks(row_all_banks),

@@ -224,7 +224,8 @@ module grebe_timing_monitor
           if (recovery_refreshes == RECOVERY_REFRESHES) begin
             recovery_pending = 1'b0;
             recovery_end = cycle + longint'(timing.t_rfcab) - RECOVERY_END_SLACK;
-            refresh_deadline = deadline_from(cycle, 64);
+            // The interval counter starts when recovery ends, tRFCab after its last REFab.
+            refresh_deadline = deadline_from(cycle + longint'(timing.t_rfcab), 64);
           end
         end else if (group_refreshes == 1) begin
           regular_bursts++;

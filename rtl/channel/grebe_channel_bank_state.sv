@@ -42,6 +42,7 @@ module grebe_channel_bank_state
   output logic [15:0]         activate_ready,
   output logic [15:0]         precharge_ready,
   output logic                precharge_all_ready,
+  output logic [15:0]         recent_column,
   output logic [3:0]          read_group_ready,
   output logic [3:0]          write_group_ready
 );
@@ -160,6 +161,29 @@ module grebe_channel_bank_state
       .spacing(precharge_spacing[bank]),
       .ready_next(precharge_ready_next[bank])
     );
+  end
+
+  // A bank that took a column command in the last RECENT_CYCLES cycles keeps
+  // its row, so that the next line of the same ID, which becomes eligible
+  // seven cycles after the last beat of its predecessor, still finds it open.
+  localparam int RECENT_CYCLES = 8;
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_recent
+    logic [3:0] count;
+    logic [3:0] count_next;
+
+    assign count_next = (column_valid && column_bank_hot[bank]) ? 4'(RECENT_CYCLES)
+                        : (count == '0) ? '0 : count - 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        recent_column[bank] <= 1'b0;
+      end else begin
+        count <= count_next;
+        recent_column[bank] <= count_next != '0;
+      end
+    end
   end
 
   // bank group timers

@@ -19,12 +19,11 @@ module grebe_channel_column_picker #(
   input  logic [ENTRIES-1:0] entry_started,
   input  logic [3:0]         entry_bank [ENTRIES],
   input  logic [ENTRIES-1:0] ahead [ENTRIES],
-  input  logic [ENTRIES-1:0] oldest_timed_out,
 
   input  logic               write_mode,
   input  logic               draining,
   input  logic               hold,
-  input  logic [15:0]        blocking_bank,
+  input  logic [15:0]        blocking_bank [2],
 
   // registered bank flags
   input  logic [15:0]        column_bank_ready,
@@ -76,6 +75,12 @@ module grebe_channel_column_picker #(
     end
   end
 
+  // Only a timed-out entry of the current direction blocks its bank, because
+  // one of the other direction cannot issue before the mode changes.
+  logic [15:0] blocking;
+
+  assign blocking = blocking_bank[write_mode];
+
   // ready vector
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] hit_ready;
@@ -86,12 +91,12 @@ module grebe_channel_column_picker #(
     logic masked;
 
     // A bank that a timed-out entry needs for another row takes no new hits,
-    // except those of the oldest timed-out entry, of a started line and of a
-    // timed-out entry of the current direction.
-    assign exempt = entry_started[index] || oldest_timed_out[index]
+    // except those of a started line and of a timed-out entry of the current
+    // direction.
+    assign exempt = entry_started[index]
                     || (entry_timed_out[index] && entry_write[index] == write_mode);
     assign hit_ready[index] = entry_valid[index] && entry_eligible[index] && entry_hit[index]
-                              && (!blocking_bank[entry_bank[index]] || exempt);
+                              && (!blocking[entry_bank[index]] || exempt);
 
     // The lag masks are compared in each entry, beside the selection of its
     // bank's flags, to keep the grant decode out of the selection.

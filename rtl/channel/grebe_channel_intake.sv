@@ -46,6 +46,9 @@ module grebe_channel_intake
   // time base for entry ages, one tick every 16 cycles
   output logic                     age_tick,
 
+  // direction of the current batch
+  input  logic                     write_mode,
+
   // window insertion port
   output logic                     insert,
   output logic                     insert_write,
@@ -70,6 +73,7 @@ module grebe_channel_intake
 
   localparam int COUNT_BITS = $clog2(WINDOW_ENTRIES + 1);
   localparam int SUM_BITS = COUNT_BITS + 2;
+  localparam int KEEP_ENTRIES = 16;
 
   // input register
   logic        request_valid;
@@ -175,7 +179,11 @@ module grebe_channel_intake
   assign read_in_flight = (read_stage_valid && !read_stage_write) || (pop_valid && !pop_is_write);
   assign write_in_flight = (read_stage_valid && read_stage_write) || (pop_valid && pop_is_write);
 
-  // one pop a cycle, alternating when both backlogs can pop
+  // One pop a cycle. When both backlogs can pop, the current direction goes
+  // first once the other direction holds KEEP_ENTRIES entries, which are
+  // enough to start its next batch. Only the current direction's entries
+  // leave during a batch, so plain alternation would fill the window with the
+  // other direction and starve the batch.
   logic read_pop_possible;
   logic write_pop_possible;
 
@@ -222,9 +230,8 @@ module grebe_channel_intake
       end else if (pop_insert) begin
         pop_valid <= 1'b0;
       end
-      if (read_pop_possible && write_pop_possible) begin
-        pop_turn_write <= !pop_turn_write;
-      end
+      pop_turn_write <= write_mode ? read_entries_next >= COUNT_BITS'(KEEP_ENTRIES)
+                                   : write_entries_next < COUNT_BITS'(KEEP_ENTRIES);
     end
   end
 

@@ -2,9 +2,9 @@
 // Refresh, recovery and precharge-all come first. Otherwise every entry whose
 // bank is precharged may take an ACT, and every entry whose bank holds another
 // row may take a PRE unless that row is held open. The highest-ranked of these
-// candidates wins, eligible or not. A bank that a timed-out entry waits for
-// gives its next ACT only to a timed-out entry, and its row is then held open
-// only by the hits that are exempt from blocking.
+// candidates wins, eligible or not, with the current direction first. A bank that a timed-out entry of the
+// current direction waits for gives its next ACT only to such an entry, and
+// its row is then held open only by the hits that are exempt from blocking.
 module grebe_channel_row_picker
   import grebe_pkg::*;
 #(
@@ -19,14 +19,13 @@ module grebe_channel_row_picker
   input  logic [ENTRIES-1:0] entry_timed_out,
   input  logic [3:0]         entry_bank [ENTRIES],
   input  logic [ENTRIES-1:0] ahead [ENTRIES],
-  input  logic [15:0]        oldest_hit_bank,
 
   input  logic               write_mode,
   input  logic               hold,
   input  logic               demand_was_ready,
 
   // per-bank summaries of the window
-  input  logic [15:0]        blocking_bank,
+  input  logic [15:0]        blocking_bank [2],
   input  logic [15:0]        timed_out_hit_bank [2],
   input  logic [15:0]        started_hit_bank,
   input  logic [15:0]        demand_hit_bank [2],
@@ -37,6 +36,7 @@ module grebe_channel_row_picker
   input  logic [15:0]        bank_open,
   input  logic [15:0]        activate_ready,
   input  logic [15:0]        precharge_ready,
+  input  logic [15:0]        recent_column,
 
   // registered grants of the previous cycle
   input  logic               activate_valid,
@@ -56,6 +56,11 @@ module grebe_channel_row_picker
   output logic [1:0]         refresh_command
 );
 
+  // Only timed-out entries of the current direction claim a bank.
+  logic [15:0] blocking;
+
+  assign blocking = blocking_bank[write_mode];
+
   // bank flags
   logic [15:0] activate_possible;
   logic [15:0] precharge_possible;
@@ -69,21 +74,26 @@ module grebe_channel_row_picker
 
       // Hits that may issue hold a row: eligible demand hits of the current
       // direction, in read mode prefetch hits while no demand entry was ready,
-      // and started lines of either direction. In a bank that a timed-out
-      // entry waits for, only the hits exempt from blocking hold it.
-      exempt_hit = started_hit_bank[bank] || timed_out_hit_bank[write_mode][bank]
-                   || oldest_hit_bank[bank];
-      held_open = blocking_bank[bank]
+      // and started lines of either direction. A recent column command holds
+      // it too, across the ordering gap between two lines of one ID. In a bank
+      // that a timed-out entry waits for, only the hits exempt from blocking
+      // hold it.
+      exempt_hit = started_hit_bank[bank] || timed_out_hit_bank[write_mode][bank];
+      held_open = blocking[bank]
                   ? exempt_hit
                   : demand_hit_bank[write_mode][bank] || started_hit_bank[bank]
+                    || recent_column[bank]
                     || (!write_mode && prefetch_hit_bank[bank] && !demand_was_ready);
       precharge_possible[bank] = bank_open[bank] && precharge_ready[bank] && !held_open;
     end
   end
 
   // candidates
+  logic [ENTRIES-1:0] wanted;
+  logic [ENTRIES-1:0] current;
   logic [ENTRIES-1:0] candidate;
   logic [ENTRIES-1:0] wants_activate;
+  logic               current_waiting;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_candidate
     logic [3:0] bank;
@@ -101,12 +111,29 @@ module grebe_channel_row_picker
     // A bank that the current direction needs takes its ACT from that
     // direction, so that a row opened for the other one is not closed again
     // at once. A prefetch counts as a read.
-    assign activate = activate_possible[bank] && !activate_valid
-                      && (blocking_bank[bank]
-                          ? entry_timed_out[index]
+    assign activate = activate_possible[bank]
+                      && (blocking[bank]
+                          ? entry_timed_out[index] && entry_write[index] == write_mode
                           : entry_write[index] == write_mode || !demand_bank[write_mode][bank]);
-    assign candidate[index] = entry_valid[index] && !entry_hit[index] && !masked
-                              && (activate || precharge_possible[bank]);
+    assign wanted[index] = entry_valid[index] && !entry_hit[index]
+                           && (activate || precharge_possible[bank]);
+    assign current[index] = entry_write[index] == write_mode;
+    assign candidate[index] = wanted[index] && !masked
+                              && !(wants_activate[index] && activate_valid)
+                              && (current[index] || !current_waiting);
+  end
+
+  // The current direction takes the slot first, so that its rows open ahead
+  // of older entries of the other direction after a refresh or a turn. The
+  // flag is registered, to keep its reduction out of the grant path, and it
+  // leaves out the lag masks, which last one cycle. A stale flag only costs a
+  // row slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_waiting <= 1'b0;
+    end else begin
+      current_waiting <= |(wanted & current);
+    end
   end
 
   // highest-ranked candidate

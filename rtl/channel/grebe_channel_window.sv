@@ -64,12 +64,8 @@ module grebe_channel_window
   output logic [3:0]               entry_bank [ENTRIES],
   output logic [ENTRIES-1:0]       ahead [ENTRIES],
 
-  // oldest timed-out entry, one-hot, and the bank it hits
-  output logic [ENTRIES-1:0]       oldest_timed_out,
-  output logic [15:0]              oldest_hit_bank,
-
   // per-bank summaries, index 0 for reads and 1 for writes
-  output logic [15:0]              blocking_bank,
+  output logic [15:0]              blocking_bank [2],
   output logic [15:0]              timed_out_hit_bank [2],
   output logic [15:0]              started_hit_bank,
   output logic [15:0]              demand_hit_bank [2],
@@ -82,7 +78,7 @@ module grebe_channel_window
   output logic                     prefetch_held,
   output logic                     read_aged,
   output logic                     write_aged,
-  output logic [1:0]               timed_out_unserved,
+  output logic                     oldest_served,
   output logic [1:0]               started_lines,
 
   // column grant, selected from its entry
@@ -332,10 +328,14 @@ module grebe_channel_window
     .ahead(ahead)
   );
 
-  // Oldest timed-out entry, registered. Its slot is checked again when it is
-  // used, so a slot that has changed hands since is ignored.
+  // Oldest eligible demand entry of the current direction, registered, for
+  // the batch conditions that wait until it has issued in the batch.
+  logic [ENTRIES-1:0] current_eligible;
   logic [ENTRIES-1:0] oldest_next;
-  logic [ENTRIES-1:0] oldest_registered;
+  logic [ENTRIES-1:0] oldest_current;
+
+  assign current_eligible = entry_valid & entry_eligible & ~entry_prefetch
+                            & (write_mode ? entry_write : ~entry_write);
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_oldest
     logic [ENTRIES-1:0] ranked_ahead;
@@ -344,33 +344,25 @@ module grebe_channel_window
       assign ranked_ahead[other] = ahead[other][index];
     end
 
-    assign oldest_next[index] = entry_timed_out[index] && !(|(entry_timed_out & ranked_ahead));
+    assign oldest_next[index] = current_eligible[index]
+                                && !(|(current_eligible & ranked_ahead));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      oldest_registered <= '0;
-      oldest_hit_bank <= '0;
+      oldest_current <= '0;
     end else begin
-      oldest_registered <= oldest_next;
-      for (int bank = 0; bank < 16; bank++) begin
-        logic oldest_hit;
-        oldest_hit = 1'b0;
-        for (int index = 0; index < ENTRIES; index++) begin
-          oldest_hit = oldest_hit || (oldest_next[index] && kept_valid[index] && kept_hit[index]
-                                      && entry_bank[index] == 4'(bank));
-        end
-        oldest_hit_bank[bank] <= oldest_hit;
-      end
+      oldest_current <= oldest_next;
     end
   end
 
-  assign oldest_timed_out = oldest_registered & entry_timed_out;
+  assign oldest_served = |(oldest_current & entry_served);
 
   // per-bank summaries, from the entries kept and the new one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocking_bank <= '0;
+      blocking_bank[0] <= '0;
+      blocking_bank[1] <= '0;
       timed_out_hit_bank[0] <= '0;
       timed_out_hit_bank[1] <= '0;
       started_hit_bank <= '0;
@@ -381,7 +373,8 @@ module grebe_channel_window
       demand_bank[1] <= '0;
     end else begin
       for (int bank = 0; bank < 16; bank++) begin
-        logic blocking;
+        logic read_blocking;
+        logic write_blocking;
         logic read_timed_out_hit;
         logic write_timed_out_hit;
         logic started_hit;
@@ -392,7 +385,8 @@ module grebe_channel_window
         logic write_demand;
         logic new_here;
         new_here = insert && new_bank == 4'(bank);
-        blocking = new_here && new_timed_out && !new_hit;
+        read_blocking = new_here && new_timed_out && !new_hit && !insert_write;
+        write_blocking = new_here && new_timed_out && !new_hit && insert_write;
         read_timed_out_hit = new_here && new_timed_out && new_hit && !insert_write;
         write_timed_out_hit = new_here && new_timed_out && new_hit && insert_write;
         started_hit = 1'b0;
@@ -403,7 +397,10 @@ module grebe_channel_window
         write_demand = new_here && insert_write;
         for (int index = 0; index < ENTRIES; index++) begin
           if (kept_valid[index] && entry_bank[index] == 4'(bank)) begin
-            blocking = blocking || (kept_timed_out[index] && !kept_hit[index]);
+            read_blocking = read_blocking
+                            || (kept_timed_out[index] && !kept_hit[index] && !entry_write[index]);
+            write_blocking = write_blocking
+                             || (kept_timed_out[index] && !kept_hit[index] && entry_write[index]);
             read_timed_out_hit = read_timed_out_hit
                                  || (kept_timed_out[index] && kept_hit[index] && !entry_write[index]);
             write_timed_out_hit = write_timed_out_hit
@@ -417,7 +414,8 @@ module grebe_channel_window
             write_demand = write_demand || entry_write[index];
           end
         end
-        blocking_bank[bank] <= blocking;
+        blocking_bank[0][bank] <= read_blocking;
+        blocking_bank[1][bank] <= write_blocking;
         timed_out_hit_bank[0][bank] <= read_timed_out_hit;
         timed_out_hit_bank[1][bank] <= write_timed_out_hit;
         started_hit_bank[bank] <= started_hit;
@@ -434,8 +432,6 @@ module grebe_channel_window
   assign eligible_read = |(entry_valid & entry_eligible & ~entry_write & ~entry_prefetch);
   assign eligible_write = |(entry_valid & entry_eligible & entry_write);
   assign prefetch_held = |(entry_valid & entry_prefetch);
-  assign timed_out_unserved[0] = |(entry_timed_out & ~entry_served & ~entry_write);
-  assign timed_out_unserved[1] = |(entry_timed_out & ~entry_served & entry_write);
   assign started_lines[0] = |(entry_started & ~entry_write);
   assign started_lines[1] = |(entry_started & entry_write);
   assign read_aged = |(entry_aged & ~entry_write);

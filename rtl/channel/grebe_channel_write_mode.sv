@@ -1,10 +1,10 @@
 // Read and write batches.
-// The mode turns only toward a direction with an eligible entry, on the batch
-// limits, the watermarks, the ages, or when the current direction has nothing
-// eligible. While an entry has timed out, the ages give way to the direction
-// of the oldest timed-out entry, and the watermarks wait until every timed-out
-// entry of the current direction has issued in the batch. A batch that is due
-// to end starts no new line and ends once its started lines have finished.
+// The mode turns only toward a direction with an eligible entry: on the batch
+// limits with the watermarks, on the ages, or when the current direction has
+// nothing eligible. The age and low-watermark conditions wait until the oldest
+// eligible entry of the current direction has issued in the batch. A batch
+// that is due to end starts no new line and ends once its started lines have
+// finished.
 module grebe_channel_write_mode (
   input  logic       clk,
   input  logic       rst_n,
@@ -16,10 +16,8 @@ module grebe_channel_write_mode (
   input  logic       write_hit_ready,
   input  logic       read_aged,
   input  logic       write_aged,
-  input  logic [1:0] timed_out_unserved,
+  input  logic       oldest_served,
   input  logic [1:0] started_lines,
-  input  logic       oldest_exists,
-  input  logic       oldest_write,
   input  logic [7:0] queued_writes,
 
   input  logic       column_valid,
@@ -43,7 +41,6 @@ module grebe_channel_write_mode (
 
   // longest wait for the started lines of a batch that is due to end
   localparam int DRAIN_CYCLES = 64;
-
   logic [9:0] batch_count;
   logic [7:0] idle_count;
   logic [5:0] drain_count;
@@ -57,18 +54,17 @@ module grebe_channel_write_mode (
 
   // A column grant made in the other mode is the last of the previous batch.
   assign batch_command = column_valid && column_write == write_mode;
-  assign batch_served = !timed_out_unserved[write_mode];
 
   // A line of the other direction that has started keeps its row open, and a
   // batch may wait for that row, so a batch that has issued nothing for a
   // while gives way to ready hits of the other direction.
   assign stalled = idle_count == 8'(STALL_CYCLES - 1);
 
+  // A read batch ends on its length only once enough writes are queued, so
+  // that a write batch always has lines to work on.
   assign to_write = (eligible_write
-                     && (batch_count >= read_batch
-                         || (queued_writes >= write_high && batch_served)
-                         || (write_aged && !oldest_exists)
-                         || (oldest_exists && oldest_write)
+                     && ((batch_count >= read_batch && queued_writes >= write_high)
+                         || (write_aged && batch_served)
                          || !eligible_read))
                     || (stalled && !read_hit_ready && write_hit_ready);
 
@@ -77,8 +73,7 @@ module grebe_channel_write_mode (
   assign to_read = (eligible_read
                     && (batch_count >= write_batch
                         || (queued_writes <= write_low && batch_served)
-                        || (read_aged && !oldest_exists)
-                        || (oldest_exists && !oldest_write)
+                        || (read_aged && batch_served)
                         || !eligible_write))
                    || (prefetch_held && !eligible_write)
                    || (stalled && !write_hit_ready && read_hit_ready);
@@ -87,8 +82,7 @@ module grebe_channel_write_mode (
   // lets its started lines finish, so that no line of the old direction keeps
   // a row open against the new one. A grant of the previous cycle is not yet
   // in the started lines, so it is checked here.
-  assign turn_due = write_mode ? to_read : to_write;
-  assign line_open = started_lines[write_mode] || (batch_command && !column_last);
+  assign turn_due = write_mode ? to_read : to_write;  assign line_open = started_lines[write_mode] || (batch_command && !column_last);
   assign batch_start = turn_due && draining
                        && (!line_open || drain_count == 6'(DRAIN_CYCLES - 1));
 
@@ -99,14 +93,17 @@ module grebe_channel_write_mode (
       idle_count <= '0;
       drain_count <= '0;
       draining <= 1'b0;
+      batch_served <= 1'b0;
     end else if (batch_start) begin
       write_mode <= !write_mode;
       batch_count <= '0;
       idle_count <= '0;
       drain_count <= '0;
       draining <= 1'b0;
+      batch_served <= 1'b0;
     end else begin
       draining <= turn_due;
+      batch_served <= batch_served || oldest_served;
       drain_count <= turn_due ? drain_count + 6'd1 : 6'd0;
       if (batch_command && batch_count != '1) begin
         batch_count <= batch_count + 10'd1;
