@@ -40,9 +40,56 @@ this folder.
      - 1,300 left after global routing
      - 742
      - 11,905 (64%)
+   * - 03
+     - a80e9af and the record's changes
+     - grebe_channel
+     - detailed routing
+     - +4.7 routed (+11.1 after the tree)
+     - 0
+     - +4.7 fast, 2,480 hold buffers
+     - 179 left after global routing
+     - 0
+     - 11,604 (62%)
+   * - 04
+     - a80e9af and the record's changes
+     - grebe_channel
+     - detailed routing
+     - +6.4 routed (+18.6 after the tree)
+     - 0
+     - +8.5 fast, 2,888 hold buffers
+     - 0 (12 in the first route)
+     - 0
+     - 11,923 (64%)
+   * - 05
+     - a80e9af and the record's changes
+     - grebe_channel
+     - detailed routing
+     - +19.8 routed (+23.3 after the tree)
+     - 0
+     - +4.9 fast, 2,510 hold buffers
+     - 0 (3 in the first route)
+     - 0
+     - 11,723 (63%)
+   * - 06
+     - a80e9af and the record's changes
+     - grebe_channel
+     - detailed routing
+     - +18.8 routed (+23.2 after the tree)
+     - 0
+     - +3.9 fast, 1,690 hold buffers
+     - 0 (4 in the first route)
+     - 0
+     - 11,675 (63%)
+
+From run 03 on, routed slack is read on extracted parasitics and hold at the
+fast corner, in the functional mode, in a session of its own.
 
 Records
 -------
 
 - ``01-partition-placement.rst``
 - ``02-partition-first-route.rst``
+- ``03-sram-pins-and-tree-repair.rst``
+- ``04-routability-placement.rst``
+- ``05-clock-layers-and-straps.rst``
+- ``06-hold-margins-and-slvt.rst``

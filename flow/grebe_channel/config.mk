@@ -34,6 +34,7 @@ export CORE_AREA = 0.54 1.08 96.93 193.86
 export FASTROUTE_TCL = flow/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_FLOORPLAN_TCL = flow/scripts/dont_use.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
 # Macros and pins
@@ -51,7 +52,10 @@ export PDN_TCL = flow/scripts/channel_pdn.tcl
 export POST_PDN_TCL = flow/scripts/grid_finish.tcl
 
 # Placement
+# The window's match and age logic needs more wire than the rows beneath it can carry at the placer's
+# default aim, so cells in crowded bins are swollen until routes fill 80% of what the layers offer.
 export PLACE_DENSITY = 0.68
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/padding.tcl
@@ -61,6 +65,24 @@ export PRE_DETAIL_PLACE_TCL = flow/scripts/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
 export SCAN_CHAINS = clk:0-7
 
-# Clock tree and routing
-export PRE_CTS_TCL = flow/scripts/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/padding.tcl
+# Clock tree
+# The stock repair after the tree would time the ports against the ideal clock, so our own hook repairs
+# instead, once the constraints have been read again.
+export PRE_CTS_TCL = flow/scripts/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+
+# Hold margins in ps
+# Behind the tree every end is repaired to 5 ps, for the flat timing of the top, which reads hold inside a
+# partition a few ps worse. Later repairs pad ends that meet hold narrowly against crosstalk, which sign-off
+# does not analyse and which cost 900 buffers at global routing; a margin just under 0 turns that off.
+export TREE_HOLD_MARGIN = 5
+export HOLD_SLACK_MARGIN = -0.1
+
+# Routing
+# The specification allows SLVT on a quarter of the cells. After the last repair at global routing the
+# cells with 25 ps or more to spare go back to LVT until 24% are left, one point below that limit.
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/vt_recovery.tcl
+export SLVT_SHARE = 24
+export SLVT_RECOVERY_SLACK = 25

@@ -65,6 +65,9 @@ foreach net [$block getNets] {
         continue
     }
     incr tree_nets
+    # Ways into pins on the lower layers are allowed 0.2 um a pin, and at least one micron a net. A via stack
+    # with its short jog takes up to about 80 nm of each lower layer, so a net of 20 pins needs over a micron.
+    set allowance [expr {max($dbu, round(0.2 * $dbu * [llength [$net getITerms]]))}]
     for {set level 1} {$level < [$clock_layer getRoutingLevel]} {incr level} {
         set layer [$tech findRoutingLayer $level]
         set length 0
@@ -72,8 +75,7 @@ foreach net [$block getNets] {
             lassign $box x0 y0 x1 y1
             incr length [expr {max($x1 - $x0, $y1 - $y0)}]
         }
-        # Pin access on the lower layers is allowed up to one micron a net.
-        if {$length > $dbu} {
+        if {$length > $allowance} {
             puts "rule a: clock net [$net getName] runs [expr {$length / double($dbu)}] um on [$layer getName]"
             incr clock_exceptions
             break
@@ -89,7 +91,8 @@ foreach name $::rule_padding_masters {
 set rows [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
+    # Filler cells have no pins and go into the padding once the routes stand.
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]

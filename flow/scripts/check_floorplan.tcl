@@ -243,6 +243,8 @@ report clock_pin [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $middl
         [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] [microns $middle]]
 
 # Macros
+# Each backlog SRAM may stand up to one M5 pitch in from its core edge, where channel_macros.tcl puts an M5
+# track just outside its pins, and up to one M4 pitch below the north edge.
 if {$level eq "grebe_channel"} {
     set tolerance [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
     set west [macros *read_backlog*]
@@ -252,7 +254,8 @@ if {$level eq "grebe_channel"} {
         set west_box [$west getBBox]
         set east_box [$east getBBox]
         set ok [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"
-                      && [$west_box xMin] == [$core xMin] && [$east_box xMax] == [$core xMax]
+                      && [$west_box xMin] - [$core xMin] >= 0 && [$west_box xMin] - [$core xMin] < $tolerance
+                      && [$core xMax] - [$east_box xMax] >= 0 && [$core xMax] - [$east_box xMax] < $tolerance
                       && [$core yMax] - [$west_box yMax] <= $tolerance
                       && [$core yMax] - [$east_box yMax] <= $tolerance}]
         set detail "read backlog [$west getOrient] at [box_text $west_box], write backlog [$east getOrient] at [box_text $east_box], core [box_text $core]"

@@ -15,7 +15,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[regexp {^[4-6]_} $stem]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Parasitics as far as the stage has wires: extracted once routed, from the global routes before that
+if {[regexp {^(5_[2-9]|5_route|6_)} $stem]} {
+    set parasitics extraction
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} elseif {[regexp {^5_1} $stem]} {
+    set parasitics "global routes"
+    estimate_parasitics -global_routing
+} else {
+    set parasitics placement
+    estimate_parasitics -placement
+}
 
 set name ${stem}_timing_slow[expr {$mode eq "" ? "" : "_[file rootname [file tail $mode]]"}]
 set report [open $::env(REPORTS_DIR)/$name.txt w]
@@ -27,6 +38,9 @@ both $report [format "%s at the slow corner%s: WNS %.1f ps, TNS %.1f ps, %d fail
     [expr {$mode eq "" ? "" : " with $mode"}] \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::endpoint_violation_count max]]
+both $report [format "hold at the slow corner: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints; parasitics from %s" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min] $parasitics]
 
 # Ten worst endpoints: start, end, slack and logic levels (cells between the two registers)
 set paths [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
