@@ -235,6 +235,13 @@ $(foreach level,$(LEVELS),timing-$(level)): timing-%:
 	    { tail -30 build/$*/layout/logs/timing_$(TIMING_SOURCE).log; exit 1; }
 	@head -12 build/$*/layout/reports/$(TIMING_SOURCE)_timing_slow_$*_func.txt
 
+# Routed-database check: router violations and routed setup slack
+# The check is seen to fail on run 02's report of 742 violations (runs/02-partition-first-route.rst).
+.PHONY: $(foreach level,$(LEVELS),check-route-$(level))
+$(foreach level,$(LEVELS),check-route-$(level)): check-route-%: build/%/layout/results/5_route.odb
+	$(MAKE) --no-print-directory timing-$* TIMING_SOURCE=5_route
+	python3 flow/scripts/check_route.py $* build/$*/layout/reports
+
 # Models and bench
 model:
 	$(MAKE) -C model
@@ -250,10 +257,11 @@ signoff:
 # CI
 # Every step runs even after one fails, and the closing line counts them.
 CI_STEPS := \
-    "signoff run signoff/grebe_channel.toml --only lock,design,bench --out build/signoff/ci_grebe_channel" \
-    "signoff run signoff/grebe.toml --only lock,design,bench --out build/signoff/ci_grebe" \
+    "signoff run signoff/grebe_channel.toml --only lock,design,bench,mutants --out build/signoff/ci_grebe_channel" \
+    "signoff run signoff/grebe.toml --only lock,design,bench,mutants --out build/signoff/ci_grebe" \
     "$(MAKE) --no-print-directory place-grebe_channel" \
     "$(MAKE) --no-print-directory early-grebe_channel" \
+    "$(MAKE) --no-print-directory check-route-grebe_channel" \
     "$(MAKE) --no-print-directory place-grebe" \
     "$(MAKE) --no-print-directory early-grebe" \
     "$(MAKE) --no-print-directory check-floorplan" \
