@@ -96,7 +96,11 @@ outline in ``config.mk`` is set from that line.
      - 64.2%
 
 The synthesized netlist of that size has about 70,000 cells and 9,500 flops. The
-die is 97.47 x 194.94 um. A change of the netlist's area by more than about
+die was 97.47 x 194.94 um. The channel changes that raised the workload figure
+brought the netlist to 63,063 cells, at 54.7% on that core, so the outline was
+set again from the check's line to a core of 350 steps, 94.50 x 189.00 um, and
+a die of 95.58 x 191.16 um. The table keeps the figures of the first outline,
+and the top's derivation below is also that of the first outline. A change of the netlist's area by more than about
 1.7% moves the utilization out of the check's band of one point, and the
 outline is then set again from the check's line.
 

@@ -31,8 +31,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
-# Four partitions of 97.47 x 194.94 um stand 103.488 um apart on the south edge, with channels of
-# 6.018 um, below a band of 55.62 um for the top's own logic and SRAMs. doc/flow.rst derives the size.
+# Four partitions stand abreast on the south edge, their pitch computed by top_macros.tcl from the
+# partition's width, below a band for the top's own logic and SRAMs. doc/flow.rst derives the size
+# for the first partition outline of 97.47 x 194.94 um.
 export DIE_AREA = 0 0 409.05 260.28
 export CORE_AREA = 0.54 1.08 408.51 259.2
 export FASTROUTE_TCL = flow/scripts/routing_layers.tcl

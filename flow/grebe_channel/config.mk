@@ -27,10 +27,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
-# The core is 1785 sites by 714 rows, 96.39 x 192.78 um, and the die adds 0.54 um at the sides and
+# The core is 1750 sites by 700 rows, 94.50 x 189.00 um, and the die adds 0.54 um at the sides and
 # 1.08 um at the ends, so that die and core are both exactly 2:1. doc/flow.rst derives the size.
-export DIE_AREA = 0 0 97.47 194.94
-export CORE_AREA = 0.54 1.08 96.93 193.86
+export DIE_AREA = 0 0 95.58 191.16
+export CORE_AREA = 0.54 1.08 95.04 190.08
 export FASTROUTE_TCL = flow/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
