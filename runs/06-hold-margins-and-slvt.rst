@@ -111,8 +111,16 @@ Open and unchecked
 
 The end of global routing is near its limit. Two trials above, and two with
 the M4 adjustment at 0.20, ended with 1 track of overflow, so a small change
-of the netlist or of the settings can bring a track or two back. The fast hold
-of +3.9 ps is less than the 5 ps aimed at behind the tree. The routed layout
-has not been through sign-off, the static drop of the grid of run 05 was not
-run, the finish stage (fill, GDS) was not run on it, and the top was placed
-with the changed shared scripts but not routed.
+of the netlist or of the settings can bring a track or two back.
+
+Sign-off reads the fast hold at +1.9 ps, well under the 5 ps aimed at behind
+the tree, and the flat timing of the top reads hold inside a partition a few
+ps worse, so the top may find hold misses in the partition. A larger
+``TREE_HOLD_MARGIN`` is the next step there; at 8 ps it added 343 hold buffers
+behind the tree and its global route ended with 1 track of overflow.
+
+The sign-off check ``clocks`` had written nothing for 30 minutes of its audit
+step and was stopped, so clock slew and the port registers' skew are
+unchecked. The whole sign-off, the DRC and LVS decks and the static drop of
+the grid of run 05 were not run, and the top was placed with the changed
+shared scripts but not routed.

@@ -76,10 +76,20 @@ this folder.
      - detailed routing
      - +18.8 routed (+23.2 after the tree)
      - 0
-     - +3.9 fast, 1,690 hold buffers
+     - +1.9 fast at sign-off (+3.9 in the flow), 1,690 hold buffers
      - 0 (4 in the first route)
      - 0
      - 11,675 (63%)
+   * - 07
+     - 6b3467f
+     - grebe_channel
+     - detailed routing, in CI on a clean clone
+     - +20.6 routed
+     - 0
+     - +12.5 at the slow corner
+     - 0 at the end (3 in the first route)
+     - 0
+     - 11,391 (61%)
 
 From run 03 on, routed slack is read on extracted parasitics and hold at the
 fast corner, in the functional mode, in a session of its own.
@@ -93,3 +103,4 @@ Records
 - ``04-routability-placement.rst``
 - ``05-clock-layers-and-straps.rst``
 - ``06-hold-margins-and-slvt.rst``
+- ``07-channel-rtl-in-ci.rst``
