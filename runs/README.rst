@@ -90,6 +90,26 @@ this folder.
      - 0 at the end (3 in the first route)
      - 0
      - 11,391 (61%)
+   * - 08
+     - 5a19e99
+     - grebe_channel
+     - detailed routing, in CI on a clean clone
+     - +26.9 routed
+     - 0
+     - +10.4 at the slow corner
+     - 10 in the last global-route report
+     - 0
+     - 11,383 (64%)
+   * - 08
+     - 5a19e99
+     - grebe
+     - placement, in CI on a clean clone
+     - +29.6
+     - 0
+     - +42.4 at the slow corner, placement parasitics
+     - not run
+     - not run
+     - not read
 
 From run 03 on, routed slack is read on extracted parasitics and hold at the
 fast corner, in the functional mode, in a session of its own.
@@ -104,3 +124,4 @@ Records
 - ``05-clock-layers-and-straps.rst``
 - ``06-hold-margins-and-slvt.rst``
 - ``07-channel-rtl-in-ci.rst``
+- ``08-ci-both-levels.rst``
