@@ -253,7 +253,8 @@ Each of its ports is driven by a flop or captured by one next to its pin.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
-     - scan chains
+     - scan chains, which are stitched in the layout (the RTL ties
+       ``scan_out`` to 0)
 
 The configuration inputs are ``cfg_enable``, ``cfg_refresh_enable``,
 ``cfg_refresh_burst[1:0]``, ``cfg_refresh_request`` (a one-cycle pulse),
@@ -266,6 +267,18 @@ The configuration inputs are ``cfg_enable``, ``cfg_refresh_enable``,
 ``cfg_write_low[7:0]``, ``cfg_write_batch[9:0]``, ``cfg_read_batch[9:0]``,
 ``cfg_starve_age[7:0]``, ``cfg_write_age[7:0]`` and ``cfg_read_age[7:0]``.
 Their fields and defaults are those of the register map.
+
+The ``sts_*`` outputs are registered from the channel's state and follow it by
+one cycle. ``sts_refresh`` is high while a refresh is due or running, which
+includes the PREab and REFab phase of recovery.
+
+The partition relies on two rules that the top keeps. A request must not
+reach ``req_*`` ahead of the broadcast on ``ord_*`` of a retirement that the
+ordering unit counted before it accepted the request, so the paths from the
+ordering unit to the two groups of pins have equal latency. Two slots of
+``ord_*`` never carry the same direction and bucket in one cycle, which holds
+because the next request of a bucket issues only after its predecessor's
+report has passed the top.
 
 Requests and credits
 --------------------
@@ -336,9 +349,11 @@ exactly two cycles after the command is on ``phy_col_*``. ``cpl_last`` marks
 beat 3.
 
 The four beats address the same row, but other commands can come between
-them. A change of direction can hold the remaining beats back, and a refresh,
-a precharge-all or the precharge for a timed-out entry can close the row after
-some beats. The remaining beats then follow once the row is open again. The completions of one channel
+them. No PRE for another request closes the row of a line that has started. A
+refresh or a precharge-all can close it after some beats, and a change of
+direction holds the remaining beats back when they cannot issue within the 64
+cycles that a turn waits for them. The remaining beats then follow once the
+row is open again and the mode allows. The completions of one channel
 appear in the order of its column commands. A row command and a column command
 can share a core cycle, and then address different banks. The PHY port has no
 ready signal, so the PHY must take one row command and one column command per
@@ -364,7 +379,7 @@ become due in between.
    * - first command (ACT, PRE, or RD or WR in the current direction)
      - 6
    * - first command, when it is RD or WR in the other direction
-     - 7
+     - 8
    * - completion of a column command on ``cpl_*``
      - 2 cycles after the command on ``phy_col_*``
 
@@ -435,7 +450,8 @@ resource.
      - free order across IDs, under the scheduling rules of the specification
    * - a request and a due refresh
      - the refresh goes first, and no ACT or column command is granted until it
-       ends
+       ends. A line that has started loses its row to the PREab and finishes
+       after the refresh.
    * - a refresh and a precharge-all due together
      - one PREab serves both
    * - a manual or interval refresh while one is pending
@@ -548,13 +564,52 @@ register value of 0 acts as 1.
 A column command goes only to a bank whose row is open and an ACT only to a
 precharged bank. REFab is issued only with every bank precharged.
 
-Refresh is all-bank. The interval counter requests a refresh every tREFI
-cycles, or every 4 x tREFI or 8 x tREFI with bursts of 4 or 8. A refresh waits
-for the banks' PRE timing, issues PREab, waits tRP, and issues its REFab
-commands tRFCab apart. No ACT or column command is granted from the cycle the
-refresh becomes due to the end of the last tRFCab. ``CTRL.refresh_now`` starts
-one refresh of the programmed burst length, and ``CTRL.precharge_all`` closes
-every bank with PREab.
+Refresh is all-bank. The interval counter expires every N x tREFI cycles,
+where N is 1, or 4 or 8 with bursts of 4 or 8, and each expiry requests a
+refresh of N REFab. The counter starts when recovery ends and runs freely from
+one expiry to the next. It holds while the scheduler is disabled, and it
+starts again from the beginning when ``refresh_enable`` is set after it was
+cleared. ``CTRL.refresh_now`` starts one refresh of the programmed burst length
+without touching the counter, and ``CTRL.precharge_all`` closes every bank with
+PREab.
+
+Let A be the cycle in which the last REFab of recovery is on ``phy_row_*``.
+While the scheduler and refresh stay enabled from before the end of recovery,
+with tREFI and the burst length unchanged and no manual refresh or
+precharge-all, the k-th expiry is seen at the port in cycle
+X = A + tRFCab + k x N x tREFI - 1. That is the last cycle in which an ACT or
+column command granted before the refresh can be on the port, and the
+refresh then runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - cycle on the port
+   * - ACT, RD, WR
+     - none after X until the refresh ends
+   * - PREab
+     - the first cycle from X + 2 on in which the PRE timing of every bank
+       allows it (tRAS after its last ACT, tWR + 1 after its last WR, tRTP + 1
+       after its last RD)
+   * - first REFab
+     - exactly tRP after the PREab
+   * - each further REFab
+     - exactly tRFCab after the REFab before it
+   * - next ACT
+     - tRFCab after the last REFab at the earliest
+
+The first REFab therefore comes between tRP + 2 and
+tRP + max(2, tRAS, tWR + 1, tRTP + 1) cycles after X, which is between 20 and
+50 cycles at the default timing set. Counted from A, the first REFab of the
+k-th refresh is on the port from A + tRFCab + k x N x tREFI + tRP + 1 to
+A + tRFCab + k x N x tREFI + tRP + max(2, tRAS, tWR + 1, tRTP + 1) - 1. With
+single refresh at the default timing set that is from A + 2,137k + 256 to
+A + 2,137k + 286, and the first REFabs of two consecutive refreshes are
+2,137 cycles apart within 30 cycles either way. A manual refresh or a
+precharge-all that is pending or running when the interval expires delays the
+refresh until it has ended, and a manual refresh that is requested while a
+refresh is pending merges with it.
 
 Resets
 ------

@@ -6,18 +6,24 @@ The ordering unit gives every read and write a bucket and a sequence number,
 each channel issues a request only when its retired-sequence table shows that
 the request's predecessor has issued its last column command, and the top
 broadcasts every last-column report back to all channels. We check this
-protocol with two Murphi models before the RTL of the ordering unit, the
-window and the pickers is written. Both are in ``model/`` and are checked with
-rumur. ``make model`` runs them, and ``make -C model variants`` runs one copy
-of a model for each fix that it contains, with that fix turned off, each of
-which must end in a counterexample. The generated C, the binaries and the logs
-go to ``build/model/``.
+protocol with two Murphi models, which are in ``model/`` and are checked with
+rumur. The message model was written before the RTL. The pipeline model
+follows the channel RTL rule for rule at a smaller size, including the places
+where the channel departs from the plan to avoid deadlock and thrashing.
+``make model`` runs them, and ``make -C model variants`` runs one copy of a
+model for each rule that it contains, with that rule turned off. The
+generated C, the binaries and the logs go to ``build/model/``.
 
 Both models shrink the design to the smallest size at which requests still
 collide. Sequence numbers wrap at 4 in the first model and 3 in the second,
 with at most one request fewer outstanding per bucket, as 63 is to the 6-bit
 field. A line takes two column commands instead of four, which is enough for
-another request to fall between them.
+another request to fall between them. After every cycle the pipeline model
+turns each direction's sequence numbers so that its last completed request
+reads 2, and it treats its two rows as interchangeable (a scalarset). Neither
+the absolute sequence numbers nor the names of the rows change what happens,
+so no behaviour is lost, and in a trial this cut the states by a factor of
+about 18.
 
 Message model
 -------------
@@ -29,8 +35,8 @@ any delay, in any order relative to other requests. A channel issues a column
 command of any request that its own table shows eligible, and after the last
 one it sends a report to the top on an ordered link. The top takes the report,
 frees the bucket slot and sends the retirement on an ordered broadcast link to
-each channel, whose table then advances. Every receiver checks what arrives:
-a report for a request that is not the oldest outstanding one of its bucket,
+each channel, whose table then advances. Every receiver checks what arrives.
+A report for a request that is not the oldest outstanding one of its bucket,
 or a broadcast that is not the successor of the table's value, is an error.
 
 The model holds one read bucket and one write bucket, at most three requests
@@ -64,21 +70,23 @@ Wrap of a sequence number
 
 The first version let a request overtake, on its way to a channel, a broadcast
 that the top had sent to that channel before the request was accepted. The
-checker then found this trace. Three reads of one bucket (0, 1 and 2) go to
-channel 1, and 0 and 1 retire there. Their broadcasts have not yet reached
-channel 0, whose table still reads 3, its reset value. Read 3 goes to channel
-1, and the next read wraps to sequence 0 and goes to channel 0, which finds it
-eligible against the stale table and issues it ahead of reads 2 and 3.
+checker then found this trace. Three writes of one bucket (0, 1 and 2) go to
+channels 1, 0 and 1. Write 0 retires in channel 1 and write 1 in channel 0,
+and their broadcasts have not yet reached channel 1, whose table still reads
+3, its reset value. Write 3 goes to channel 0, and the next write wraps to
+sequence 0 and goes to channel 1, which finds it eligible against the stale
+table and issues it ahead of writes 2 and 3.
 
 We therefore require that a retirement broadcast reaches every channel's table
 no later than any request that the top accepts after counting that
-retirement. In the planned pipeline the broadcast passes the top's report
-register and the partition's input flop, while a request accepted in the same
-cycle still has the dispatch queue, the dispatch register and the partition
-input register ahead of it, so the rule holds. A change that lengthens the
-broadcast path or shortens the request path must keep it. The model holds the
-rule as ``BROADCAST_FIRST``, and turning it off gives the trace above
-(5,774 states).
+retirement. The channel relies on it as a rule of its ports, which the
+interface specification states. The paths from the ordering unit to ``req_*``
+and to ``ord_*`` have equal latency, so a request accepted in the cycle of a
+retirement never arrives ahead of its broadcast. A change that lengthens the
+broadcast path or shortens the request path must keep the rule. The model
+holds it as ``BROADCAST_FIRST``, and turning it off gives a trace of this kind
+(8,300 to 9,900 states in our runs, because the count at the first error
+differs from run to run on 4 threads).
 
 Pipeline model
 --------------
@@ -87,35 +95,105 @@ Pipeline model
 firing per cycle, and every register and table of the request path:
 
 - the dispatch register and the partition input register
-- read and write backlogs of two entries each, which are FIFOs with a
-  one-cycle read, and the top's two credits for each
-- the bypass, taken only when the backlog of that type is empty, no pop from
-  it is in flight and the window has a free entry of that type
-- a pop that reserves its window entry when the read starts, and backlog
-  output inserted ahead of any bypass in the same cycle
-- a window of three entries with an age matrix, one entry held for reads and
-  one for writes
+- read and write backlogs of two entries each, which are FIFOs, and the top's
+  two credits for each
+- one insertion port, which the request in the input register takes first by
+  the bypass, and a two-stage pop pipeline (register-file output and pop
+  register) shared by both backlogs, in which a pop reserves its entry when
+  its read starts and waits while a bypass has the port
+- one pop start per cycle, with the other direction first until it holds its
+  entries, and a bypass only when its backlog is empty, no pop of its kind is
+  in flight and the window has room
+- a window of three entries with a priority matrix, one entry held for reads
+  and one for writes, and insertion into the lowest free entry
 - the retired-sequence table, the eligible bit of every entry, and the
   broadcast with one slot for this channel and one for another, including a
   broadcast in an entry's insertion cycle
-- one bank with two rows, registered row and column grants, a bank state
-  updated from the registered grants in the next cycle, and both pickers
-  masked while either grant register is full
-- an age counter in each entry, saturating at the threshold of 2 cycles
-- read and write modes with the entry and exit rules of design review finding
-  R2, a high watermark of 2 queued writes, a low watermark of 0 and batches of
-  2 column commands
+- one bank with two rows, registered row and column grants that take effect
+  in the next cycle, and both pickers masked while either grant register is
+  full
+- an age count in each entry, timed-out entries, blocked banks, the rows held
+  open, the ACT rule, the registered preference for the current direction and
+  the hold of a row after a column command
+- read and write modes with every condition of the specification, the
+  registered oldest eligible entry of the batch and its served mark, the wait
+  for started lines and the stall condition
+- one refresh, which holds the grants from the next cycle, issues PREab in the
+  first cycle without a registered grant and holds them for three more cycles
 
 The surroundings choose one event per cycle: nothing, a read or a write to
-either row, a sequence number handed to a request in another channel, or the
-retirement of the oldest such request once its predecessor has retired. The
-other channel's requests therefore make sequence gaps and arrive out of step,
-exactly as another channel would make them.
+either row, a sequence number handed to a request in another channel, the
+retirement of the oldest such request once its predecessor has retired, or
+the refresh. The other channel's requests therefore make sequence gaps and
+arrive out of step, exactly as another channel would make them.
+
+The model runs three times, which the Makefile derives from the one file. The
+base run bounds the progress of the reads and the write run that of the
+writes, so that each run needs only one counter. The intake run adds requests
+of another bucket, at most one in the channel at a time, and leaves out the
+refresh and the progress bound to fit in time. Such a request takes window and
+backlog entries and competes in both pickers, but follows no sequence. It is
+what fills the window far enough for a pop to wait behind a bypass, which the
+other two runs never reach.
+
+The thresholds are scaled down with their order kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - channel at the default settings
+     - model
+   * - window entries, held for each direction
+     - 64, 8
+     - 3, 1
+   * - backlog entries and credits of each direction
+     - 128
+     - 2
+   * - entries of the other direction that its pops fill first
+     - 16
+     - 1
+   * - column commands per line
+     - 4
+     - 2
+   * - sequence numbers, outstanding per bucket
+     - 64, 63
+     - 3, 2
+   * - starvation, write and read age
+     - 512, 1,024 and 1,024 cycles
+     - 2 cycles each
+   * - read and write batch
+     - 768 and 256 commands
+     - 2 commands each
+   * - write high and low watermark
+     - 64 and 4
+     - 2 and 0
+   * - row held after a column command
+     - 8 cycles
+     - 2 cycles
+   * - wait for started lines
+     - 64 cycles
+     - 4 cycles
+   * - stall condition
+     - 128 cycles
+     - 6 cycles
+   * - refresh hold, from the expiry to the release
+     - 257 cycles or more
+     - 5 cycles or more
+
+Four cycles is the shortest wait in which a started line with one command left
+always finishes, so that, as in the channel, only a refresh makes the wait run
+out. The stall condition is longer than that wait and than reopening a row, as
+it is in the channel. The row is held after a column command for exactly the
+cycles until the next line of the bucket can be eligible, which in the model's
+shorter ordering loop is 2. With all three ages equal, which is a legal
+setting but not the default, an entry reaches its write or read age in the
+cycle in which it times out.
 
 It checks the following:
 
-- a window entry is written only while free or reserved for that pop, and a
-  backlog output always finds its reserved entry
+- a window entry is written only while free, and the window has a free entry
+  whenever the reservations promise one
 - requests of a direction enter the window in the order they arrived
 - every column command of a request comes after the last column command of
   the older requests of its bucket
@@ -123,120 +201,228 @@ It checks the following:
 - every broadcast is the successor of the table's value
 - no backlog overflows, and credits always cover the requests outside the
   window
-- no PRE and column command go to one bank in one cycle, and no PRE closes the
-  row of a line that has issued some but not all of its column commands
-- the next request of a bucket, once this channel holds it, retires within 32
-  cycles, whatever the surroundings do (a bounded-progress check, since every
-  cycle has a move and rumur's deadlock check does not apply)
+- no ACT goes to an open bank, no PRE and column command go to one bank in
+  one cycle, no PRE closes the row of a line that has issued some but not all
+  of its column commands, and no entry is granted beside a PREab
+- in the base and write runs, the next request of a bucket, once this channel
+  holds it, retires within 41 cycles, whatever the surroundings do (a
+  bounded-progress check, since every cycle has a move and rumur's deadlock
+  check does not apply)
 
-The bound of 32 cycles is a figure of the model at its tiny thresholds, not a
-latency of the design. A bound of 20 failed on an ordinary trace in which a
-read waits behind two writes that had timed out before it, so we raised it.
+The bound of 41 cycles is a figure of the model at its tiny thresholds, not a
+latency of the design. It is the longest wait that the model can produce,
+since both runs pass at 41 and fail at 40. At 40 the base run prints the
+longest wait, a read R of row 0, as follows.
+
+#. R enters a read batch that has already served its oldest entry. The ACT of
+   that cycle goes to an ineligible write of row 1, because R is not yet in
+   the window, so the bank is precharged and opened again for R.
+#. A write of row 1 reaches its age, and because the batch's mark is already
+   set, the mode turns to write before R issues. The write has timed out and
+   blocks the bank, so row 0 is closed and row 1 opened for it.
+#. The next write is not yet eligible, so the mode turns back, row 0 is opened
+   again, R issues its first column command, and a refresh closes the row.
+#. The wait for started lines runs out during the refresh, and the mode turns
+   to write for a new write that has reached its age. Row 1 is opened and the
+   write issues.
+#. The mode turns back, row 0 is opened a third time, and R issues its last
+   column command 41 cycles after the channel took it.
+
+Step 2 is the case that the specification notes under the batches: the mark
+is met once per batch, so a request that becomes the batch's oldest later does
+not hold the batch open. It costs turnarounds and row commands but no
+progress.
+
 The progress check is local to the channel, which is enough for the whole
 block. Because every channel receives its requests in acceptance order, the
 oldest unretired request of each direction is eligible and every request ahead
 of it in its channel has issued, so it finds an entry and, by this check,
 issues within the bound.
 
-The model passed (21,872,115 states, 44,034,003 rules fired, 168 s on 4
-threads). It leaves out refresh, prefetch, bank groups and every timing
-parameter beyond the one-cycle lag of the grants, a second bucket per
-direction, the top's per-channel queue and the credit return register. It
-fires at most one event of the surroundings per cycle.
-
 Rules we had to settle
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan leaves some rules open, and the model fixes them as follows. The RTL
-must follow the same readings.
+The plan leaves some rules open, and the channel settles them as follows. The
+models follow the same readings.
 
 .. list-table::
    :header-rows: 1
 
    * - rule
-     - reading in the models
+     - reading in the channel and the models
    * - retired-sequence table at reset
-     - every bucket reads 63 (3 in the model), so sequence 0 is eligible
+     - every bucket reads 63 (2 in the pipeline model), so sequence 0 is
+       eligible
    * - age of an entry
-     - counts from window insertion and saturates at the threshold
+     - counts from window insertion and saturates
    * - timed-out entry
-     - an eligible entry past the starvation age; an ineligible one has no
-       effect on the pickers or the mode
+     - an eligible demand entry past the starvation age. It acts only on the
+       pickers and only while the channel is in its direction.
+   * - blocked bank
+     - a timed-out entry of the current direction needs it and has no row hit
+       there
    * - PRE
-     - the bank is open, no eligible, unblocked hit remains, and any entry
-       needs another row of the bank
+     - the bank is open, no hit or recent column command holds its row, and
+       some entry needs another row of it
    * - hit blocking
-     - a timed-out entry that needs another row blocks every other hit of its
-       bank, but not the hits of the oldest timed-out entry or of a line that
-       has started
+     - in a blocked bank only started lines and timed-out entries of the
+       current direction take hits
    * - ACT
-     - the oldest timed-out entry of the bank if there is one, else the oldest
-       entry, eligible or not
+     - in a blocked bank the oldest timed-out entry of the current direction
+       there, else the oldest entry of the current direction when one waits
+       for the bank, else the oldest entry, eligible or not
+   * - row slot
+     - the current direction first while one of its entries wanted a row
+       command in the previous cycle
    * - mode change on age
-     - only toward the direction of the oldest timed-out entry
-   * - read batch limit
-     - ends read mode only while a write is queued
+     - the age of the other direction ends a batch once the batch has served
+       its oldest eligible entry
+   * - batch limits
+     - the write batch on its own, the read batch only with the write high
+       watermark reached
    * - queued writes
      - window entries and reserved entries of writes, plus the write backlog
+   * - insertion
+     - one entry per cycle, the bypass first, while a pop waits in its
+       register
 
 Findings
 ~~~~~~~~
 
-Each fix is a constant in the model, and each variant turns one off. The
-table lists what each variant found.
+Each rule is a constant in the model, and each variant turns one off. A
+variant of the base run that finds nothing with the reads watched runs again
+with the writes watched. The table lists what each variant found, with the
+states explored, which for a counterexample differ from run to run on 4
+threads.
 
 .. list-table::
    :header-rows: 1
 
-   * - fix turned off
+   * - rule turned off
+     - run
      - result
      - states
-   * - ``OLDEST_STARVED_ACT``
-     - progress bound broken, PRE and ACT to the same row repeat forever
-     - 480
    * - ``STARTED_LINE_EXEMPT``
+     - base
      - PRE in the middle of a line
-     - 121,060
+     - 289,219
    * - ``BROADCAST_AT_INSERT``
+     - base
      - eligible bit differs from the table
-     - 280
-   * - ``OLDEST_STARVED_MODE``
-     - progress bound broken, the mode flips every cycle
-     - 25,867,802
-   * - ``POP_BLOCKS_BYPASS``
+     - 305
+   * - ``SERVED_GUARD``
+     - base
+     - the mode turns every two cycles and nothing issues
+     - 9,106,968
+   * - ``STALL_ESCAPE``
+     - base
+     - a started line of the other direction stops the channel
+     - 2,848,538
+   * - ``ACT_FOR_DIRECTION``
+     - base
+     - progress bound of 41 broken, passes with a bound of 100
+     - 5,949,584
+   * - ``TIMED_OUT_ACT``
+     - base and write
      - no counterexample
-     - 21,872,115
-
-Without ``OLDEST_STARVED_ACT`` the ACT goes to the oldest entry. A write (row
-1) and a read (row 0), both eligible and both timed out, then block each
-other. The write gets the ACT, the read's timeout blocks the write's hits, the
-bank is precharged, and the write gets the ACT again. The fix gives the ACT to
-the oldest timed-out entry and exempts its hits from blocking.
+     - 9,186,137 and 9,186,749
+   * - ``TIMED_OUT_EXEMPT``
+     - base and write
+     - no counterexample
+     - 9,186,137 and 9,186,749
+   * - ``POP_PRIORITY``
+     - base and write
+     - no counterexample
+     - 9,186,137 and 9,186,749
+   * - ``POP_BLOCKS_BYPASS``
+     - intake
+     - no counterexample
+     - 8,827,771
+   * - ``CURRENT_FIRST``
+     - base and write
+     - no counterexample
+     - 9,185,267 and 9,185,868
+   * - ``RECENT_ROW_HOLD``
+     - base and write
+     - no counterexample
+     - 7,688,320 and 7,783,381
+   * - ``READ_BATCH_WITH_WATERMARK``
+     - base and write
+     - no counterexample
+     - 9,095,348 and 9,002,665
+   * - ``DRAIN_BEFORE_TURN``
+     - base and write
+     - no counterexample
+     - 8,551,716 and 8,456,877
+   * - ``TURN_TO_ELIGIBLE``
+     - base and write
+     - no counterexample
+     - 6,919,476 and 6,919,476
 
 Without ``STARTED_LINE_EXEMPT`` an entry that has issued the first column
 command of its line loses its row when another entry times out, which breaks
 the interface rule that the four column commands of a line issue on one open
-row. This rule is new: a line that has started is neither blocked nor
-precharged until its last column command.
+row.
 
 Without ``BROADCAST_AT_INSERT`` an entry inserted in the cycle that its
 predecessor's broadcast arrives stays ineligible, which the plan already
 forbids.
 
-Without ``OLDEST_STARVED_MODE`` the exit rules of R2 read "the oldest read has
-waited past a threshold" and "the oldest write has waited past a threshold"
-on their own. When a read and a write both time out, write mode ends for the
-read and read mode ends for the write, so the mode changes every cycle. In the
-model this only slows progress past the bound, but in the device each change
-costs tWTR or tRTW. This rule is also new: the age rules change the mode only
-toward the direction of the oldest timed-out entry, the same entry that gets
-the ACT.
+Without ``SERVED_GUARD`` the ages end a batch before its oldest entry has
+issued. A read R0 of row 0 and a write W0 of row 1, both past their ages,
+share the bank. In read mode the bank is opened for R0, and the write's age
+turns the mode at once. In write mode W0 has timed out and blocks the bank, so
+row 0 is closed, and the read's age turns the mode back before row 1 opens.
+The mode changes every two cycles, the bank alternates between ACT and PRE,
+and neither request issues. A run with a bound of 100 fails in the same loop.
+This is the overload case that the served mark exists for.
 
-``POP_BLOCKS_BYPASS`` gave no counterexample. With a one-cycle backlog read,
-a pop that reserves its entry and output inserted ahead of the bypass already
-keep FIFO order into the window, so the rule that no pop may be in flight
-adds nothing in the model. The RTL keeps it, as the plan states, and the
-directed test of R6 still covers it.
+Without ``STALL_ESCAPE`` the channel can stop for good. A refresh holds a read
+R0 after its first column command while the batch is due to turn, the wait for
+started lines runs out, and the mode turns to write with R0's line open. In
+the same cycle the bank's ACT, still decided in read mode, goes to R0's row. A
+write W0 of the other row has timed out and blocks the bank in write mode, but
+R0's started line holds the row. No write can issue, and no condition ends the
+write batch, because W0 is eligible and has not issued and the batch has
+issued no command. From then on every cycle repeats. With the rule the batch
+gives way after 128 cycles (6 in the model) to R0's ready hit, R0 finishes,
+and W0 gets its row. In the channel the same can happen when the turn falls
+due near the end of a refresh, so that the 64-cycle wait runs out just after
+the row has been opened again.
+
+Without ``ACT_FOR_DIRECTION`` a bank that the current direction needs can be
+opened for an older entry of the other direction, which the current direction
+then closes again. In the model this only lengthens the wait. The variant
+breaks the bound of 41 and passes a bound of 100 with the reads watched.
+
+Four variants reach exactly the states of the runs they come from, so at the
+model's size their rules never change a decision. ``TIMED_OUT_ACT`` and
+``TIMED_OUT_EXEMPT`` act only when a bank holds two entries of the current
+direction that both matter, an ineligible older one and a timed-out one, or
+two timed-out ones. With one bucket per direction the older of two entries of
+a direction is always the earlier request of the bucket, so only it can be
+eligible, and the case needs a second bucket of that direction, which the
+model does not have. The starvation rule is therefore covered by the directed
+test of design review finding R3. ``POP_PRIORITY`` acts only when both
+backlogs can pop in one cycle, which needs more requests than the base run
+holds. ``POP_BLOCKS_BYPASS`` acts only when a bypass finds room while a pop of
+its own kind is in flight. The intake run reaches a pop that waits behind a
+bypass of the other kind (a check added for the purpose found one within
+46,000 states), but under the current rules never a bypass that would overtake
+a pop of its own kind. With an earlier form of the batch and row rules the
+intake run did reach it. Read R0 of the bucket waited in the read backlog
+while the window held a write, a request of another bucket and the
+reservation of a write pop. The write left, R0's pop started, and the next
+read R1 of the bucket reached the input register. The other request left two
+cycles after the write, so the window had room for R1 while R0 was still in
+the pop pipeline. R1 bypassed, took the insertion port ahead of R0 and entered
+the window first. This is design review finding R6 in the form that the single
+insertion port gives it, because with the bypass first such a bypass always
+wins, and its directed test covers it.
+
+The remaining variants show no counterexample. Their rules save bandwidth or
+turnarounds in the channel, and the model checks order and bounded progress,
+not bandwidth, so it does not show them needed.
 
 Cross-channel case
 ------------------
@@ -254,14 +440,10 @@ No model holds two channels with banks. The case is covered by the pipeline
 model's progress check, which holds for each channel whatever the other
 channels do. Channel 0 alone is a state of that model, with W0 handed to
 another channel that never retires it, W1 older than R0 in the window and R0
-the next read of its bucket. With the fix the model passes, so R0 times out,
-gets the next ACT ahead of W1 and issues, and the fix removes the case. The
-``OLDEST_STARVED_ACT`` variant stops at its first counterexample, which is a
-shorter loop of the same kind between two eligible entries, so the trace of
-this exact case without the fix was not printed. R1 and then W1 follow once the broadcasts
-of R0 and W0 arrive. The cost is the starvation age, which each channel waits
-before R0 or W0 gets its row. That is 512 cycles at the default setting of
-``SCHED2``.
+the next read of its bucket. With the channel's rules the model passes. In
+read mode the bank's ACT goes to a read, because a read waits for the bank, so
+R0 gets its row ahead of the older W1 and issues. R1 and then W1 follow once
+the broadcasts of R0 and W0 arrive.
 
 Directed tests
 --------------
@@ -278,26 +460,41 @@ device timing.
    * - wrap of a sequence number
      - fill one bucket with 63 reads to channel 1, retire the oldest, and send
        the request that wraps the sequence number to channel 0 in the next
-       cycle; it must issue after the other 62
-   * - ``OLDEST_STARVED_ACT``
-     - an eligible read and an eligible write of one bank on different rows,
-       both held past the starvation age; both must complete
+       cycle. It must issue after the other 62.
+   * - ``POP_BLOCKS_BYPASS``
+     - the window full of other buckets' requests and one read in the
+       backlog, an entry freeing so that its pop starts, and a read of the
+       same ID reaching the input register while a second entry frees during
+       the pop (the R6 case). The reads must enter the window in order.
    * - ``STARTED_LINE_EXEMPT``
      - a line that has issued beats 0 and 1 when another entry of its bank,
-       on another row, passes the starvation age; no PRE may reach the bank
-       before beat 3
+       on another row, passes the starvation age. No PRE may reach the bank
+       before beat 3.
    * - ``BROADCAST_AT_INSERT``
      - a request inserted by the bypass in the cycle that its predecessor's
-       broadcast arrives; it must issue without a further broadcast
-   * - ``OLDEST_STARVED_MODE``
+       broadcast arrives. It must issue without a further broadcast.
+   * - ``ACT_FOR_DIRECTION``
+     - an eligible read and an eligible write of one bank on different rows,
+       both past their ages. Both must complete, and the bank may not be
+       activated for one direction while the channel serves the other.
+   * - ``SERVED_GUARD``
      - a read and a write of one bank on different rows, both past their
-       ages; the mode may change at most twice before both complete
-   * - ``POP_BLOCKS_BYPASS``
-     - the window full and one read in the backlog, a read of the same ID
-       arriving as an entry frees (the R6 case)
+       ages, with other traffic in both directions. Each batch must issue a
+       column command of its oldest entry before it ends by age.
+   * - ``STALL_ESCAPE``
+     - a read line that a refresh holds after its first beat while its batch
+       is due to turn to write, with a timed-out write of the other row in the
+       bank. Both must complete.
+   * - longest wait
+     - a read that enters a read batch after its oldest entry has issued,
+       with an aged write of another row in its bank and a refresh after its
+       first beat. It must complete.
+   * - same-direction starvation
+     - two reads of different IDs in one bank on different rows, the older
+       one ineligible. The younger must complete within the starvation age.
    * - cross-channel case
      - the four requests above in channels 0 and 1, with W0 and R0 held in
-       their backlogs by full windows; all four must complete
+       their backlogs by full windows. All four must complete.
 
 Results
 -------
@@ -315,13 +512,32 @@ Results
      - 539,008
      - 4 s
      - pass
-   * - ``ordering_pipeline``
-     - 21,872,115
-     - 44,034,003
-     - 168 s
+   * - ``ordering_pipeline``, base run (reads watched)
+     - 9,186,137
+     - 18,555,664
+     - 100 to 110 s
+     - pass
+   * - ``ordering_pipeline``, write run
+     - 9,186,749
+     - 18,609,932
+     - 96 to 107 s
+     - pass
+   * - ``ordering_pipeline``, intake run
+     - 8,827,771
+     - 23,596,680
+     - 122 to 123 s
      - pass
 
-Both ran on 4 threads, compiled with ``-O2 -mcx16``. The variants in the
-findings table ran in the same way. No model covers refresh, prefetch, bank
-groups or the device timing beyond the lag of the grants, and none holds two
-channels with banks.
+All ran on 4 threads, compiled with ``-O2 -mcx16``, on a machine that other
+work shared, so the times vary by about 15% between runs. The variants in the
+findings table ran in the same way, and the runs with a bound of 100 were made
+by hand with the same options. No model covers prefetch, bank groups, more
+than one bank, the device timing beyond the lag of the grants (including the
+closed cycle after a column grant for tCCD_S, tWTR_S and tRTW), burst refresh,
+precharge-all, a disabled scheduler, more than one refresh in a run, or write
+and read ages that differ from the starvation age. Neither model holds two
+channels with banks, a second bucket of one direction that follows its own
+sequence, the top's per-channel queue or the credit return register, and the
+pipeline model fires at most one event of the surroundings per cycle. The
+intake run leaves out the refresh and the progress bound, so progress with
+requests of other buckets in the window is not checked.

@@ -106,8 +106,8 @@ An idle channel therefore drives the first command of a demand request in
 cycle 6, against the requirement of 8. The first command is ACT when the bank
 is precharged, PRE when another row is open, and RD or WR when the row is
 open. A column command in the direction opposite to the current batch is
-granted one cycle later and leaves in cycle 7, because the mode register
-changes in the cycle after the window shows the need. A channel counts
+granted two cycles later and leaves in cycle 8, because a turn of the mode
+waits one cycle without a new line before the mode changes. A channel counts
 as idle (``sts_idle``) when its window, backlogs and input register are empty
 and no refresh or recovery runs. The bound also assumes that the bank's timing
 counters have expired, which holds for any channel that has been idle for 64
@@ -149,28 +149,49 @@ Window
 
 The window holds ``WINDOW_ENTRIES`` lines in flops. An entry keeps its kind
 (read, write or prefetch), bank group, bank, row, line, the number of column
-commands issued (0 to 3), ID, bucket, sequence, the high address bits, its
-map, an eligible bit, a row-hit bit and an age count. The age matrix keeps one
-bit for each pair of entries, so a new entry is younger than all others and
-the oldest entry of any set is found in one step.
+commands issued (0 to 3), ID, bucket, the sequence of its predecessor, the high
+address bits, its map, an eligible bit, a row-hit bit, an age count and a mark
+that it has issued a column command in the current batch. The priority matrix
+keeps one bit for each pair of entries. A new demand entry ranks behind every
+demand entry and ahead of every prefetch, and a new prefetch ranks behind all
+entries, so the matrix gives age order with every demand entry ahead of every
+prefetch. Both pickers rank by it, and the highest-ranked entry of any set is
+found in one step.
 
 The window reserves 8 entries for reads and 8 for writes. With R reads, W
 writes and P prefetches held and F entries free, a read can be inserted when
 F - max(0, 8 - W) is at least 1, and a write when F - max(0, 8 - R) is at
 least 1. A prefetch needs F - max(0, 8 - R) - max(0, 8 - W) of at least 1, and
-the credits hold prefetches to 16. The window accepts two insertions per
-cycle, one popped from a backlog (read and write backlogs take turns) and one
-bypass from the input register. The pop is the older of the two.
+the credits hold prefetches to 16. Entries reserved for pops in flight count
+as held.
 
-A request bypasses its backlog only when that backlog is empty, no pop from it
-is in flight and the window can take it. A pop reserves its window entry when
-the SRAM read starts. These rules keep FIFO order from acceptance to the
-window within each direction, and all window entries of a direction are older
-than its backlog entries.
+The window takes one new entry per cycle, into the lowest free slot. The
+request in the partition input register has the insertion port first. A
+backlog pop reserves its entry when the register-file read starts, passes the
+register-file output stage and then waits in the pop register for a cycle in
+which no request takes the port by the bypass. A read or write bypasses its
+backlog only when that backlog is empty, no pop of its own kind is in flight
+and the window can take it. A bypass therefore never overtakes a pop of its
+own kind, and each kind enters the window in acceptance order. All window
+entries of a direction are older than its backlog entries. Each bypass takes
+an entry, so a run of bypasses that holds a pop back ends when the window is
+full for their kind.
 
-Each entry's age count advances once every 16 cycles from its insertion and
-saturates at 255. A threshold T in ``SCHED2`` is reached after between
-16 x (T - 1) and 16 x T cycles.
+One pop starts per cycle. When both backlogs can pop, the direction that is
+not being served pops first until it holds 16 window entries, and the current
+direction pops first after that. Only entries of the current direction leave
+during a batch, so plain alternation would fill the window with the other
+direction and starve the batch, while 16 entries are enough to start the next
+batch.
+
+Each entry's age count advances on a tick that comes every 16 cycles for all
+entries, and saturates at 255. A threshold T in ``SCHED2`` is reached between
+16 x (T - 1) and 16 x T cycles after insertion. An eligible demand entry whose
+age has reached the starvation age is timed out, and stays so until it
+leaves. A prefetch never times out. A bank is blocked while a timed-out entry
+of the current direction needs it and has no row hit there, because the bank
+is closed or holds another row. Timed-out entries of the other direction do
+not block a bank, because they cannot issue before the mode changes.
 
 Column picker
 ~~~~~~~~~~~~~
@@ -182,17 +203,24 @@ following hold:
 - it is eligible and its row is open (row-hit bit set),
 - its kind matches the current mode (reads and prefetches in read mode, writes
   in write mode),
-- the timing of its bank and bank group allows the command,
-- no timed-out entry of the current direction waits for its bank, unless it
-  is that entry itself,
+- the timing of its bank and bank group allows the command, and the grant-lag
+  masks below leave it free,
+- its bank is not blocked, or it is a started line or a timed-out entry,
+- the batch is not due to end, or it is a started line,
+- it is a demand entry, or no demand entry was ready in the previous cycle,
 - no refresh, precharge-all or recovery is due or running, and the scheduler
   is enabled.
 
-Demand entries are ranked over prefetches, and a prefetch is granted only in a
-cycle in which no demand entry is ready. Within a class the oldest ready entry
-wins. The next column command of a line always has the next beat number. Bank
-group alternation needs no separate rule, because the grant-lag mask below
-keeps the last grant's bank group out of the next cycle.
+The highest-ranked ready entry wins, so demand goes before prefetch and the
+oldest entry first within each class. The next column command of a line
+always has the next beat number. Bank group alternation needs no separate
+rule, because the grant-lag mask below keeps the last grant's bank group out
+of the next cycle.
+
+A prefetch waits one cycle after the last cycle in which a demand entry was
+ready. The row picker sees that readiness one cycle late, and the wait ensures
+that it never closes the row of a prefetch that the column picker grants in
+the same cycle, so PRE and RD never go to one bank in one cycle.
 
 Row picker
 ~~~~~~~~~~
@@ -202,45 +230,86 @@ first slot (slot 0). Open rows follow the page policy in section 5.1 of the
 SDRAM controller reference. A row stays open until another row of its bank is
 needed, a refresh is due, or software asks for a precharge of all banks.
 
-An entry needs ACT when its bank is precharged, and the ACT can be granted when
-tRP, tRC, tRRD_S, tRRD_L, tFAW and tRFCab allow it. An entry needs PRE when its
-bank has another row open and that row is not held open. A row is held open by
-an eligible demand entry of the current direction that hits it, and in read
-mode by a prefetch that hits it while no demand entry is ready. Hits of the
-other direction do not hold a row, because they cannot issue before the mode
-changes. An entry that is not yet eligible can get an ACT or PRE, so its row is
-ready when its predecessor retires.
+An entry without a row hit wants an ACT when its bank is precharged, the ACT
+timing allows it (tRP, tRC, tRRD_S, tRRD_L, tFAW and tRFCab) and the ACT table
+below lets it have the bank. It wants a PRE when its bank holds another row,
+the PRE timing allows it (tRAS, tRTP and tWR) and that row is not held open.
+An entry that wants a command is a candidate when the grant-lag masks below
+leave its bank free and, for an ACT, no ACT was granted in the previous cycle.
+While an entry of the current direction wanted a command in the previous
+cycle, only entries of the current direction are candidates, and a prefetch
+counts as a read here. The highest-ranked candidate wins, eligible or not, so
+that an entry's row is ready when its predecessor retires. A prefetch
+therefore gets a row command only in a cycle in which no demand entry is a
+candidate. Refresh, recovery and precharge-all take slot 0 ahead of any entry.
 
-An eligible demand entry whose age count has reached the starvation age is
-timed out. While the channel is in that entry's direction, the oldest
-timed-out entry of each bank takes precedence there:
+.. list-table::
+   :header-rows: 1
 
-- its bank is precharged as soon as the PRE timing allows, whatever hits the
-  open row,
-- the bank's next ACT goes to it, ahead of all other entries,
-- hits of other entries to the bank are blocked, but its own are not.
+   * - bank
+     - the open row is held by
+   * - not blocked
+     - an eligible demand hit of the current direction, a started line of
+       either direction, a column command to the bank in the last 8 cycles, and
+       in read mode a prefetch hit while no demand entry was ready in the
+       previous cycle
+   * - blocked
+     - a started line, or a timed-out hit of the current direction
 
-Among the entries whose row command is possible in this cycle, timed-out
-entries go first, then demand entries, then prefetches, and the oldest wins
-within each class. A prefetch gets an ACT or PRE only when no demand entry
-targets its bank. Refresh, recovery and precharge-all take slot 0 ahead of any
-entry.
+.. list-table::
+   :header-rows: 1
 
-Without the timeout, an ineligible entry that is older than an eligible one in
-the same bank can take the bank's ACT over and over. With it the eligible
-entry wins within the starvation age (512 cycles at the default). Until then
-the bank may alternate between the two rows, which costs row bandwidth but
-never data.
+   * - bank
+     - the next ACT goes only to
+   * - blocked
+     - a timed-out entry of the current direction
+   * - not blocked, with a demand entry of the current direction waiting in it
+     - an entry of the current direction (a prefetch counts as a read)
+   * - not blocked, otherwise
+     - any entry
+
+Hits of the other direction do not hold a row, because they cannot issue
+before the mode changes. The next line of an ID becomes eligible only 7 cycles
+after the last column command of its predecessor, so the 8 cycles after a
+column command keep its row open across that gap, and a PRE there would cost
+the line tRP + tRCD. The ACT rule keeps a row that the current direction needs
+from going to the other direction, which the current direction would then
+close again at once, so that the bank does not alternate between ACT and PRE
+for nothing. The current direction goes first so that its rows open ahead of
+older entries of the other direction after a refresh or a turn. The flag that
+gives it the slot is registered to keep its reduction out of the grant path,
+and a stale flag costs at most a row slot.
+
+Timed-out entries take precedence within their own bank and only in their own
+direction, and across banks they rank by age like other entries. In a blocked
+bank the open row is precharged as soon as its PRE timing allows, unless a
+started line or a timed-out hit of the current direction holds it, and the
+next ACT goes to the highest-ranked timed-out entry of the current direction
+in the bank. Hits of other entries to the bank are blocked. Started lines are
+exempt so that the four column commands of a line issue on one open row.
+
+Without the timeout, an ineligible entry that is older than an eligible one of
+the same direction in the same bank can take the bank's ACT over and over.
+With it the eligible entry wins within the starvation age (512 cycles at the
+default) of a batch of its direction. Until then the bank may alternate
+between the two rows, which costs row bandwidth but never data.
 
 Grant lag
 ~~~~~~~~~
 
 Both grants are registered, and the bank timing state is updated from the
 registered grants in the next cycle. To cover that one-cycle lag, the column
-picker masks the bank of the registered row grant and the bank group of the
-registered column grant. The row picker masks the banks of both registered
-grants and grants no ACT in the cycle after an ACT. The counters load one less
-than the programmed value, because they start one cycle late.
+picker masks the bank of the registered row grant, every bank after a
+registered PREab or REFab, and the bank group of the registered column grant.
+The row picker masks the banks of both registered grants and every bank after
+a registered PREab or REFab, and grants no ACT in the cycle after an ACT. The
+counters load one less than the programmed value, because they start one
+cycle late.
+
+The spacings that apply across the whole channel have no mask. When tCCD_S,
+tWTR_S or tRTW is 2 or more, the cycle after a column grant is closed to the
+column commands that it governs, which are all column commands for tCCD_S, a
+RD after a WR for tWTR_S and a WR after a RD for tRTW.
 
 Two hazards follow from the lag and must be handled in the window. An ACT
 granted in the cycle in which an entry is inserted must still set that entry's
@@ -284,64 +353,105 @@ Read and write batches
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each channel is in read mode or write mode, and leaves reset in read mode.
-Queued writes are the writes in the window and the write backlog. The mode
-changes only when a demand request of the other direction is queued, and then
-as soon as one condition of the table holds. The conditions marked "after its
-oldest" apply only once the oldest eligible entry of the current batch's
-direction has issued a column command in this batch.
+Queued writes are the write entries of the window, including entries reserved
+for pops, and the writes in the backlog, counted one cycle late. The mode
+turns toward a direction only while that direction has an eligible entry in
+the window (an eligible demand read for read mode), and then as soon as one
+condition of the table holds. A batch has served its oldest entry once the
+oldest eligible demand entry of its direction has issued a column command in
+the batch. The channel keeps that entry in a register, one cycle behind the
+window, and the mark holds until the batch ends.
 
 .. list-table::
    :header-rows: 1
 
    * - read mode ends, write mode begins
      - write mode ends, read mode begins
-   * - queued writes have reached the write high watermark (64) and the batch
-       has issued the read batch (768 commands)
+   * - the batch has issued the read batch (768 commands), and queued writes
+       have reached the write high watermark (64)
      - the batch has issued the write batch (256 commands)
-   * - the oldest write has reached the write age (64, about 1,024 cycles),
-       after its oldest
-     - the oldest read has reached the read age (64), after its oldest
-   * - no eligible demand read is in the window and an eligible write is
-     - no eligible write is in the window and an eligible demand read is
+   * - a write has reached the write age (64), and the batch has served its
+       oldest entry
+     - a read has reached the read age (64), and the batch has served its
+       oldest entry
    * -
-     - queued writes have fallen to the write low watermark (4), after its
-       oldest
+     - queued writes have fallen to the write low watermark (4), and the batch
+       has served its oldest entry
+   * - no eligible demand read is in the window
+     - no eligible write is in the window
+   * -
+     - a prefetch is in the window and no write is eligible, even with no
+       demand read
+
+One further condition ends a batch that has issued no column command for 128
+cycles, not counting the cycles in which refresh or a disabled scheduler holds
+the grants. Such a batch gives way when none of its own hits can issue and a
+hit of the other direction can. A hit can issue here when it is eligible, its
+row is open and its bank is not blocked or the hit is exempt, whatever the
+timing.
+
+A batch that is due to end starts no new line from the next cycle, while its
+started lines go on. The mode changes at the end of the first cycle in which
+the condition still holds and no line of the batch is open, or after 64
+cycles of waiting. If the condition lapses meanwhile, the batch goes on. A
+turn therefore takes at least two cycles from the cycle in which a condition
+holds to the first cycle in the new mode.
 
 Under a sustained load of both directions, queued writes stay above the high
 watermark, so the channel alternates read batches of 768 commands with write
-batches of 256. When writes are few, a read batch runs on until the oldest
-write reaches its age, and the write batch then drains to the low watermark.
-We switch on eligibility rather than readiness, so that a batch is not cut
-short while its rows are being opened after a refresh. A direction whose
-requests are all ineligible (a single-ID write stream, for example) gives the
-channel back at once.
+batches of 256. A read batch that reaches its length with fewer writes queued
+goes on, so that a write batch always has lines to work on. When writes are
+few, the read batch runs on until the oldest write reaches its age, and the
+write batch then drains to the low watermark. We switch on eligibility rather
+than readiness, so that a batch is not cut short while its rows are being
+opened after a refresh. A direction whose requests are all ineligible (a
+single-ID write stream, for example) gives the channel back at once.
+Prefetches alone bring the channel back to read mode when no write is
+eligible, because they issue only in read mode.
 
-The "after its oldest" guard is needed under overload. When both directions
-are past their age and their oldest entries need two rows of one bank, each
-batch would otherwise end before its oldest entry's row is open, and the bank
-would be precharged for the other direction in every batch. With the guard,
-each such batch issues at least one column command of its oldest entry. Both
-batches are therefore bounded, and both directions progress even when a
-stream offers more than the channel can serve or its writes wait for their
-bucket. The oldest queued write is always in the window, because the backlog
-is a FIFO behind it, so the window's age counts serve for the age conditions.
+The served mark is needed under overload. When both directions are past their
+age and their oldest entries need two rows of one bank, each batch would
+otherwise end before its oldest entry's row is open, and the bank would be
+precharged for the other direction in every batch. With the mark, each such
+batch issues at least one column command of its oldest entry, and the
+pipeline model finds that loop when the mark is left out. Note that the
+mark is met once per batch. A request that becomes the oldest of the batch
+after the mark was set does not hold the batch open. The oldest queued write
+is always in the window, because the backlog is a FIFO behind it, so the
+window's age counts serve for the age conditions.
+
+The wait for started lines keeps the four column commands of a line together
+across a turn. A line that cannot finish within 64 cycles, because refresh or
+a disabled scheduler holds the grants, is still open when the mode changes. A
+started line holds its row in both directions, so it can hold a row that the
+new batch needs, and the 128-cycle condition then gives the channel back so
+that the line can finish. Without it the pipeline model finds a channel that
+stops for good in that case. The condition is longer than reopening a row, so that a batch
+that waits for its rows after a refresh is not taken for stalled.
 
 Refresh and precharge
 ~~~~~~~~~~~~~~~~~~~~~
 
 Refresh follows section 3.1.1 of the SDRAM controller reference. The interval
-counter runs while ``CTRL.enable`` and ``CTRL.refresh_enable`` are both set,
-and requests an all-bank refresh every tREFI cycles. In burst mode the
-hardware multiplies the interval by the burst length (4 or 8) and the refresh
-issues that many REFab. The interval runs from one request to the next, so a
-long refresh does not stretch the period. Clearing ``refresh_enable`` stops
-and clears the counter, but a refresh already due still runs.
+counter runs while ``CTRL.enable`` and ``CTRL.refresh_enable`` are both set
+and recovery has ended, and expires every tREFI cycles. In burst mode the
+hardware multiplies the interval by the burst length (4 or 8), and the refresh
+issues that many REFab. The counter runs freely from one expiry to the next,
+so a long refresh does not stretch the period. It holds while the scheduler
+is disabled. Clearing ``refresh_enable`` stops and clears it, but a refresh
+already due still runs.
 
-A due refresh stops new ACT and column grants at once, and ``sts_refresh`` is
-high from then until the refresh ends. PREab goes when the PRE
-timing of all banks allows it, REFab follows tRP later, and further REFab
-follow tRFCab apart. The refresh ends tRFCab after the last REFab. A refresh
-always issues PREab, even when all banks are already closed.
+A refresh that is due stops new ACT and column grants from the next cycle, and
+``sts_refresh`` is high from then until the refresh ends. Started lines are
+held too, and the PREab closes their rows. Their remaining column commands
+follow once the rows are open again. PREab is granted two cycles after the
+expiry, or later while the PRE timing of some bank still runs (tRAS after its
+last ACT, tWR + 1 after its last WR, tRTP + 1 after its last RD). The first
+REFab follows exactly tRP later, each further REFab exactly tRFCab after the
+one before, and an ACT can be granted again exactly tRFCab after the last
+REFab. A refresh always issues PREab, even when all banks are already closed.
+The interface specification gives the bounds that follow at the port.
+
 ``CTRL.refresh_now`` requests one refresh of the programmed burst length
 without touching the interval counter, and ``CTRL.precharge_all`` requests a
 PREab alone. A request that arrives while the same kind is pending merges with
@@ -379,25 +489,42 @@ of its bucket has retired, so it is eligible. If it were still in its backlog,
 every window entry of its direction in that channel would be older and
 unretired, so there would be none. It would then be the backlog head, and the
 reservation gives it an entry. It is then the oldest entry of its direction in
-that window. Its age count grows, and the age condition brings its channel into
-its direction once the other batch has served its own oldest entry. As a
-timed-out entry it gets its bank precharged, its bank's next ACT and unblocked
-hits, and no batch of its direction ends by age or watermark before it has
-issued a column command. Refresh interrupts it only for a bounded time. It
-therefore retires, and by induction so does each later request. A full bucket,
-a full backlog or a full dispatch queue only stops the intake until this
-progress frees it.
+that window, and its age grows.
+
+Once it has reached its direction's age, a batch of the other direction ends
+as soon as that batch has served its own oldest entry, which the same
+argument lets issue. In a batch of its own direction, neither the age
+condition nor the low watermark ends the batch before it has issued, and a
+batch that ends by its length or by the 128-cycle condition is followed by
+another batch of its direction once the other batch has served its oldest
+entry. Once it has timed out, its bank is blocked while the channel is in its
+direction. The open row is then held only by started lines, which finish, and
+by timed-out hits of its direction, which are few and leave. The bank is
+precharged, and its next ACT goes to the highest-ranked timed-out entry of
+that direction in the bank, which is this request. Its hits are exempt and
+hold the row, and once its line has started it finishes. At the default
+settings a batch lasts far longer than reopening a row takes. Refresh
+interrupts this only for a bounded time. The request therefore retires, and
+by induction so does each later request. A full bucket, a full backlog or a
+full dispatch queue only stops the intake until this progress frees it.
 
 Model checking
 ~~~~~~~~~~~~~~
 
-Two Murphi models (``make model``) check ordering, data and deadlock before the
-RTL of these units is written. The message model covers the top and two
-channels, and the pipeline model covers one channel cycle by cycle, with one
-bank of two rows and both modes. Neither has a bank in each of two channels,
-which is what the cross-channel case of the starvation rule needs, so that
-case is covered by a directed test. No model result is recorded here yet.
-Each counterexample that the models find becomes a directed test.
+Two Murphi models (``make model``) check ordering, data and deadlock. The
+message model covers the top and two channels. The pipeline model covers one
+channel cycle by cycle with the rules of this section, one bank of two rows,
+both modes and one refresh. It runs once with the progress of reads bounded,
+once with that of writes, and once with requests of another bucket that fill
+the window. The models, what they leave out and their results are described
+in `Same-ID ordering models <ordering_models.rst>`_. Without the
+broadcast-first rule of the partition ports, eligibility at insertion, the
+exemption of started lines, the served mark of the batches or the 128-cycle
+condition, the models break order, the one-row rule of a line or progress.
+Neither model has two buckets of one direction in a channel or a bank in each
+of two channels, so the starvation rule within one direction and the
+cross-channel case are also covered by directed tests. Each counterexample
+becomes a directed test.
 
 Requests on one line
 --------------------
@@ -602,24 +729,25 @@ levels.
 Refresh and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At the default timing set a refresh costs the column slots from the last
-column command before PREab to the first one after the refresh. In the worst
-case that is a WR, and the gap is tWR + 1 (21), tRP (18), tRFCab (237) and
-tRCD (18) on reopening, 294 cycles between the two column commands. That is
-293 lost slots in 2,137 cycles, or 13.7%.
+At the default timing set a refresh costs the column slots from the expiry of
+the interval to the first column command after the refresh. In the worst case
+an ACT was granted in the cycle of the expiry, so PREab waits tRAS (32), and
+tRP (18), tRFCab (237) and tRCD (18) on reopening follow. That is 304 lost
+slots in 2,137 cycles, or 14.2%. When the last command before the expiry is a
+WR instead, the loss is 293 slots (13.7%).
 
 A write batch of 64 lines (256 commands) against a read batch of 768
 commands costs at most tRTW plus tWTR_L, 20 cycles in 1,044, or 1.9%. That
-leaves 84.4% against the target of 80%, so bank conflicts, row changes and
-eligibility waits together may cost no more than 4.4 points. The window must
+leaves 83.9% against the target of 80%, so bank conflicts, row changes and
+eligibility waits together may cost no more than 3.9 points. The window must
 find a ready entry in another bank group on almost every cycle. Bursts of 8
-lower the refresh cost to 11.4%, but the budget is derived for single refresh.
+lower the refresh cost to 11.5%, but the budget is derived for single refresh.
 
 Two risks to this budget are known. A write that misses one write batch waits
 about 1,044 cycles for the next, which is close to the default write age of
 1,024 cycles. If the write age ends read batches early, the turnaround share
 grows. Right after a refresh all banks are closed, and the channel issues at
-half rate until a second bank group is open. Both fall within the 4.4 points
+half rate until a second bank group is open. Both fall within the 3.9 points
 only if they are rare, and the workload run shows whether they are.
 
 Throughput workload
