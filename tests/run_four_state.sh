@@ -8,8 +8,7 @@ cd "$(dirname "$0")/.."
 RUN=${1:-reset_core}
 PATCH=${2:-}
 BUILD=build/bench/four_state
-DESIGN=designs/grebe.json
-MONITOR=tb/grebe_x_monitor.sv
+DESIGN=${FOUR_STATE_DESIGN:-designs/grebe.json}
 KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LABEL=$RUN
 if [ -n "$PATCH" ]; then
@@ -24,9 +23,14 @@ fail() {
 
 # The four-state simulator's command line stands in tools/, with the other tool settings.
 SIMULATE=tools/four_state_sim.sh
-for file in "$DESIGN" "$KIT_CELLS" "$SIMULATE" "$MONITOR" ${PATCH:+"$PATCH"}; do
+for file in "$DESIGN" "$KIT_CELLS" "$SIMULATE" ${PATCH:+"$PATCH"}; do
     [ -e "$file" ] || fail "missing $file"
 done
+
+# The unknown-value monitor is the bench file of that name in the design file.
+MONITOR=$(python3 -c 'import json, sys; print(next(name for name in json.load(open(sys.argv[1]))["bench"]["files"] if name.endswith("/grebe_x_monitor.sv")))' "$DESIGN") ||
+    fail "the design file names no unknown-value monitor"
+[ -e "$MONITOR" ] || fail "missing $MONITOR"
 mkdir -p "$BUILD"
 
 # Control outputs are the ports that the unknown-value monitor watches, read from its port list.
@@ -56,11 +60,10 @@ python3 - "$DESIGN" "$KIT_CELLS" "$ROOT" > "$BUILD/files.f" <<'PY' || fail "the 
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 root = sys.argv[3]
-bench = ["tb/grebe_ref_pkg.sv", "tb/grebe_timing_monitor.sv", "tb/grebe_scoreboard.sv",
-         "tb/grebe_data_model.sv", "tb/grebe_latency_monitor.sv", "tb/grebe_x_monitor.sv",
-         "tb/grebe_tb.sv"]
+bench = design["bench"]["files"]
+macro = os.path.join(os.path.dirname(design["files"][0]), "macro/fakeregfile_128x64.sv")
 rtl = [os.path.join(root, name) if name.startswith("rtl/") else name
-       for name in design["files"] + ["rtl/macro/fakeregfile_128x64.sv"]]
+       for name in design["files"] + [macro]]
 print("\n".join(rtl + [sys.argv[2]] + bench))
 PY
 

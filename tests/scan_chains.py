@@ -17,6 +17,8 @@ RISING_SCAN_FLOP = re.compile(r"^(SDFHx|DFFASRHQNx)")
 # A flop with an asynchronous clear has no scan twin, and takes its chain at B1 of an AO22 mux in front of D.
 CLEARED_FLOP = re.compile(r"^DFFASRHQNx")
 SCAN_MUX = re.compile(r"^AO22x")
+# A scan output gated by scan_en passes the chain through an AND gate whose other input carries scan_en.
+SCAN_GATE = re.compile(r"^AND2x")
 
 
 class Module:
@@ -249,6 +251,21 @@ class Chains:
                     outputs[find(bit)] = bit
 
         cells = {instance: cell for cell, instance, _ in module.instances}
+        # Nets that carry scan_en itself, through its repeaters
+        enable_nets = set()
+        pending = [find(bit) for port in module.ports if port == "scan_en" for bit in module.bits(port)]
+        while pending:
+            net = pending.pop()
+            if net in enable_nets:
+                continue
+            enable_nets.add(net)
+            for cell, instance, pin in loads.get(net, []):
+                if REPEATER.match(cell) and pin == "A" and (instance, "Y") in drivers:
+                    pending.append(drivers[(instance, "Y")])
+        gate_inputs = {}
+        for cell, instance, pins in module.instances:
+            if SCAN_GATE.match(cell):
+                gate_inputs[instance] = {pin: find(bits[0]) for pin, bits in pins.items() if bits}
         # Cleared flops behind a scan mux count as scan flops.
         for cell, instance, pins in module.instances:
             if not SCAN_MUX.match(cell) or not pins.get("Y"):
@@ -269,7 +286,7 @@ class Chains:
             end = None
             seen = set()
             while True:
-                stops = self.next_stops(net, parity, loads, drivers, outputs, find)
+                stops = self.next_stops(net, parity, loads, drivers, outputs, find, enable_nets, gate_inputs)
                 if len(stops) != 1:
                     where = members[-1] if members else start
                     if not stops:
@@ -330,8 +347,8 @@ class Chains:
         self.cache[name] = result
         return result
 
-    def next_stops(self, net, parity, loads, drivers, outputs, find):
-        """The scan flops, copies and scan-out ports that a net reaches through repeaters."""
+    def next_stops(self, net, parity, loads, drivers, outputs, find, enable_nets, gate_inputs):
+        """The scan flops, copies and scan-out ports that a net reaches through repeaters and scan gates."""
         stops = []
         frontier = [(net, parity)]
         visited = {net}
@@ -349,6 +366,12 @@ class Chains:
                         stops += [("flop", flop, polarity) for flop in muxed]
                     elif pin.startswith("scan_in[") and cell in self.modules and self.modules[cell].instances:
                         stops.append(("copy", (instance, pin), polarity))
+                    elif SCAN_GATE.match(cell) and pin in ("A", "B"):
+                        other = gate_inputs.get(instance, {}).get("B" if pin == "A" else "A")
+                        out = drivers.get((instance, "Y"))
+                        if other in enable_nets and out is not None and out not in visited:
+                            visited.add(out)
+                            following.append((out, polarity))
                     elif (REPEATER.match(cell) or INVERTER.match(cell)) and pin == "A":
                         out = drivers.get((instance, "Y"))
                         if out is not None and out not in visited:
