@@ -302,19 +302,29 @@ model:
 bench:
 	tests/run_bench.sh
 
-# Whole sign-off at every level, partition first, then the project's own checks
+# Whole sign-off at every level, partition first, then the released top, the ECO of release 1.1 on it,
+# and the project's own checks on the ECO's database
 # The top is laid out against the views of the finished partition. Each part runs even after one fails.
+SIGNOFF_TARGETS := signoff-grebe_channel signoff-grebe signoff-grebe_eco checks-grebe_eco
+SIGNOFF_LOGS := build/signoff/grebe_channel.log build/signoff/grebe.log build/signoff/grebe_eco.log
 signoff:
 	@mkdir -p build/signoff; status=0; \
-	for target in signoff-grebe_channel signoff-grebe checks; do \
+	for target in $(SIGNOFF_TARGETS); do \
 	    $(MAKE) --no-print-directory CHANNEL_ABSTRACT_SOURCE=6_final $$target || status=1; \
 	done; \
-	grep -h "^SIGNOFF" build/signoff/grebe_channel.log build/signoff/grebe.log || status=1; \
+	grep -h "^SIGNOFF" $(SIGNOFF_LOGS) || status=1; \
+	test $$(cat $(SIGNOFF_LOGS) | grep -c "^SIGNOFF PASS") -eq $(words $(SIGNOFF_LOGS)) || status=1; \
 	exit $$status
 
+# Release 1.0 alone: both levels and the checks on the released top, as that release was signed off
+.PHONY: signoff-1.0
+signoff-1.0:
+	$(MAKE) --no-print-directory signoff SIGNOFF_TARGETS="signoff-grebe_channel signoff-grebe checks" \
+	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log"
+
 # CI
-# Four lanes run side by side: the sign-off command's checks of the sources at each level, the layout of
-# both levels at full size through GDS, and the checks of each layout result, which start as soon as the
+# Five lanes run side by side: the sign-off command's checks of the sources at each level and of the ECO,
+# the layout of both levels and the ECO at full size through GDS, and the checks of each layout result, which start as soon as the
 # layout lane has made their input. Every step of a lane runs even after one fails, and the closing line
 # counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
@@ -322,6 +332,9 @@ CI_PARTITION_STEPS := \
     "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel"
 CI_TOP_STEPS := \
     "signoff run signoff/grebe.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe"
+CI_ECO_STEPS := \
+    "$(MAKE) --no-print-directory eco-source" \
+    "signoff run signoff/grebe_eco.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_eco"
 CI_LAYOUT_STEPS := \
     "$(MAKE) --no-print-directory place-grebe_channel" \
     "$(MAKE) --no-print-directory check-route-grebe_channel" \
@@ -330,6 +343,9 @@ CI_LAYOUT_STEPS := \
     "$(MAKE) --no-print-directory check-floorplan" \
     "$(MAKE) --no-print-directory check-route-grebe" \
     "$(MAKE) --no-print-directory finish-grebe" \
+    "$(MAKE) --no-print-directory check-route-grebe_eco" \
+    "$(MAKE) --no-print-directory finish-grebe_eco" \
+    "$(MAKE) --no-print-directory equiv-grebe_eco" \
     "$(MAKE) --no-print-directory equiv-grebe" \
     "$(MAKE) --no-print-directory check-rules-grebe" \
     "$(MAKE) --no-print-directory check-slvt-grebe" \
@@ -346,8 +362,10 @@ CI_CHECK_STEPS := \
     "$(MAKE) --no-print-directory check-rules-grebe_channel" \
     "$(MAKE) --no-print-directory early-grebe" \
     "$(CI_WAIT) finish-grebe" \
-    "$(MAKE) --no-print-directory check-scan-shift-grebe"
-CI_LANES := partition top layout check
+    "$(MAKE) --no-print-directory check-scan-shift-grebe" \
+    "$(CI_WAIT) finish-grebe_eco" \
+    "$(MAKE) --no-print-directory check-scan-shift-grebe_eco"
+CI_LANES := partition top eco layout check
 
 # $(call ci_lane,STEPS,LOG) runs the steps in order and ends the log with its count.
 ci_lane = passed=0; failed=0; \
@@ -366,9 +384,10 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_PARTITION_STEPS),build/ci/partition.log) ) & partition_lane=$$!; \
 	( $(call ci_lane,$(CI_TOP_STEPS),build/ci/top.log) ) & top_lane=$$!; \
+	( $(call ci_lane,$(CI_ECO_STEPS),build/ci/eco.log) ) & eco_lane=$$!; \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS),build/ci/layout.log) ) & layout_lane=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS),build/ci/check.log) ) & check_lane=$$!; \
-	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$check_lane; \
+	wait $$partition_lane; wait $$top_lane; wait $$eco_lane; wait $$layout_lane; wait $$check_lane; \
 	logs="$(foreach lane,$(CI_LANES),build/ci/$(lane).log)"; \
 	for log in $$logs; do echo "==== $$log"; cat $$log; done; \
 	echo "==== steps"; grep -h "^== [a-zA-Z]* in " $$logs; \
@@ -483,12 +502,14 @@ SCAN_PARTITION_NETLIST_grebe ?= $(SCAN_NETLIST_grebe_channel)
 
 .PHONY: $(foreach level,$(LEVELS),check-scan-shift-$(level))
 $(foreach level,$(LEVELS),check-scan-shift-$(level)): check-scan-shift-%:
-	tests/run_scan_shift.sh $* $(SCAN_NETLIST_$*) $(SCAN_PARTITION_NETLIST_$*)
+	SCAN_BUILD=$(CHECK_DIR)/scan_shift_$* tests/run_scan_shift.sh $* $(SCAN_NETLIST_$*) $(SCAN_PARTITION_NETLIST_$*)
 
 # Four-state run: no control output unknown after reset
+FOUR_STATE_DESIGN ?= designs/grebe.json
+
 .PHONY: check-four-state
 check-four-state:
-	tests/run_four_state.sh reset_core
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) tests/run_four_state.sh reset_core
 
 # Every check, each run even after one fails, and a closing count
 CHECKS := check-utilization check-channels \
@@ -506,5 +527,6 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+include flow/eco.mk
 include flow/handoff.mk
 include flow/images.mk
