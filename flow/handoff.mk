@@ -3,6 +3,14 @@
 # stamps, so a view is redone when its database or script changes and a missing database stops make.
 
 HANDOFF := build/handoff
+
+# Release 1.1 hands over the partition of both releases and the top after the ECO, whose sign-off
+# configuration gives its modes.
+HANDOFF_RESULTS_grebe_channel := $(RESULTS_grebe_channel)
+HANDOFF_RESULTS_grebe := $(RESULTS_grebe_eco)
+HANDOFF_CONFIG_grebe_channel := grebe_channel
+HANDOFF_CONFIG_grebe := grebe_eco
+HANDOFF_FINISH_STAMP := $(ECO_DIR)/stamps/finish.sha
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SOURCE := 6_final
 HANDOFF_THREADS := 4
@@ -18,7 +26,7 @@ HANDOFF_SDC_CORNERS := slow fast
 # Each level's table has one word a mode, such as func:constraints/grebe.sdc,constraints/grebe_func.sdc.
 handoff_mode_table = $(shell python3 -c 'import sys, tomllib; \
     modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
-    print(" ".join(mode["name"] + ":" + ",".join(mode["sdc"]) for mode in modes))' signoff/$(1).toml)
+    print(" ".join(mode["name"] + ":" + ",".join(mode["sdc"]) for mode in modes))' signoff/$(HANDOFF_CONFIG_$(1)).toml)
 $(foreach level,$(LEVELS),$(eval HANDOFF_MODE_TABLE_$(level) := $(call handoff_mode_table,$(level))))
 handoff_modes = $(foreach entry,$(HANDOFF_MODE_TABLE_$(1)),$(firstword $(subst :, ,$(entry))))
 handoff_mode_sdcs = $(subst $(comma), ,$(patsubst $(2):%,%,$(filter $(2):%,$(HANDOFF_MODE_TABLE_$(1)))))
@@ -61,10 +69,10 @@ HANDOFF_INPUTS_grebe = $(HANDOFF)/grebe_channel/grebe_channel.lef \
 # Layout and netlist of each level
 # The top's GDS is the merged one that the flow writes, with the four partitions in it.
 define handoff_level
-$(call handoff_copy,$(RESULTS_$(1))/$(HANDOFF_SOURCE).gds,$(HANDOFF)/$(1)/$(1).gds)
-$(call handoff_copy,$(RESULTS_$(1))/$(HANDOFF_SOURCE).v,$(HANDOFF)/$(1)/$(1).v)
-HANDOFF_ITEMS += $(1)|$(RESULTS_$(1))/$(HANDOFF_SOURCE).gds|$(HANDOFF)/$(1)/$(1).gds
-HANDOFF_ITEMS += $(1)|$(RESULTS_$(1))/$(HANDOFF_SOURCE).v|$(HANDOFF)/$(1)/$(1).v
+$(call handoff_copy,$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).gds,$(HANDOFF)/$(1)/$(1).gds)
+$(call handoff_copy,$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).v,$(HANDOFF)/$(1)/$(1).v)
+HANDOFF_ITEMS += $(1)|$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).gds|$(HANDOFF)/$(1)/$(1).gds
+HANDOFF_ITEMS += $(1)|$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).v|$(HANDOFF)/$(1)/$(1).v
 endef
 
 # $(call handoff_mode_file,LEVEL,MODE,SDC) hands over one of a mode's own files.
@@ -78,18 +86,18 @@ endef
 # reference pins, so those procedures are an input too.
 define handoff_standalone
 $(HANDOFF_WORK)/stamps/sdc_$(1)_$(2)_$(3).sha: FORCE $(HANDOFF_INPUTS_$(1))
-	@$$(call stamp,$(RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(call handoff_mode_sdcs,$(1),$(2)) /opt/signoff/sdc.tcl \
+	@$$(call stamp,$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(call handoff_mode_sdcs,$(1),$(2)) /opt/signoff/sdc.tcl \
 	    flow/scripts/handoff_sdc.tcl flow/$(1)/config.mk tools/tools.mk $(HANDOFF_INPUTS_$(1)),$(HANDOFF_SOURCE) $(2) $(3))
 
 $(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/stamps/sdc_$(1)_$(2)_$(3).sha
 	@echo "standalone constraints of $(1) in $(2) at the $(3) corner"
 	mkdir -p $$(@D)
 	$$(call handoff_run,$(1),flow/scripts/handoff_sdc.tcl,sdc_$(2)_$(3), \
-	    HANDOFF_DB=$(RESULTS_$(1))/$(HANDOFF_SOURCE).odb HANDOFF_CORNER=$(3) \
+	    HANDOFF_DB=$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb HANDOFF_CORNER=$(3) \
 	    "HANDOFF_MODE_SDCS=$(call handoff_mode_sdcs,$(1),$(2))" HANDOFF_SDC=$$(abspath $$@.new) $(HANDOFF_SETTINGS_$(1)))
 	mv $$@.new $$@
 
-HANDOFF_ITEMS += $(1)|$(subst $(eval) ,+,$(RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(call handoff_mode_sdcs,$(1),$(2)))|$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc
+HANDOFF_ITEMS += $(1)|$(subst $(eval) ,+,$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(call handoff_mode_sdcs,$(1),$(2)))|$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
@@ -112,14 +120,14 @@ HANDOFF_VIEWS_$(1) := $(HANDOFF)/$(1)/$(1).lef \
     $(foreach corner,$(HANDOFF_CORNERS_$(1)),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef)
 
 $(HANDOFF_WORK)/stamps/views_$(1).sha: FORCE $(HANDOFF_INPUTS_$(1))
-	@$$(call stamp,$(RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(RESULTS_$(1))/$(HANDOFF_SOURCE).sdc flow/$(1)/config.mk \
+	@$$(call stamp,$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).sdc flow/$(1)/config.mk \
 	    $(HANDOFF_VIEW_INPUTS_$(1)) $(RULES) tools/tools.mk $(HANDOFF_INPUTS_$(1)),$(HANDOFF_SOURCE) $(HANDOFF_CORNERS_$(1)))
 
 $$(HANDOFF_VIEWS_$(1)) &: $(HANDOFF_WORK)/stamps/views_$(1).sha
 	@echo "views of $(1) from $(HANDOFF_SOURCE)"
 	rm -rf $(HANDOFF_WORK)/$(1)/results $(HANDOFF_WORK)/$(1)/objects
 	mkdir -p $(HANDOFF_WORK)/$(1)/results $(HANDOFF)/$(1)
-	ln -s $$(abspath $(RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(RESULTS_$(1))/$(HANDOFF_SOURCE).sdc) \
+	ln -s $$(abspath $(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb $(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).sdc) \
 	    $(HANDOFF_WORK)/$(1)/results/
 	for corner in $(HANDOFF_CORNERS_$(1)); do \
 	    $$(call handoff_run,$(1),$(HANDOFF_VIEW_SCRIPT_$(1)),views_$$$$corner, \
@@ -130,7 +138,7 @@ $$(HANDOFF_VIEWS_$(1)) &: $(HANDOFF_WORK)/stamps/views_$(1).sha
 	done
 	mv $(HANDOFF_WORK)/$(1)/results/$(1).lef $(HANDOFF)/$(1)/
 
-HANDOFF_ITEMS += $$(foreach file,$$(HANDOFF_VIEWS_$(1)),$(1)|$(RESULTS_$(1))/$(HANDOFF_SOURCE).odb|$$(file))
+HANDOFF_ITEMS += $$(foreach file,$$(HANDOFF_VIEWS_$(1)),$(1)|$(HANDOFF_RESULTS_$(1))/$(HANDOFF_SOURCE).odb|$$(file))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
@@ -141,7 +149,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 ABSTRACT_LEF_grebe_channel ?= $(HANDOFF)/grebe_channel/grebe_channel.lef
 ABSTRACT_LEF_grebe ?= $(HANDOFF)/grebe/grebe.lef
 ABSTRACT_DEF_grebe_channel ?= $(RESULTS_grebe_channel)/$(HANDOFF_SOURCE).def
-ABSTRACT_DEF_grebe ?= $(RESULTS_grebe)/$(HANDOFF_SOURCE).def
+ABSTRACT_DEF_grebe ?= $(HANDOFF_RESULTS_grebe)/$(HANDOFF_SOURCE).def
 ABSTRACT_TECH_LEF := $(firstword $(RULE_LEFS))
 
 .PHONY: $(foreach level,$(LEVELS),check-abstract-$(level))
@@ -179,7 +187,7 @@ HANDOFF_PARTITION_VIEWS := grebe_channel.lef $(foreach corner,$(VIEW_CORNERS),gr
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 	@partition=$$(sha256sum < $(HANDOFF)/grebe_channel/grebe_channel.gds | cut -d ' ' -f 1); \
-	grep -q "^$$partition  $(RESULTS_grebe_channel)/$(HANDOFF_SOURCE).gds$$" build/grebe/stamps/finish.sha || \
+	grep -q "^$$partition  $(RESULTS_grebe_channel)/$(HANDOFF_SOURCE).gds$$" $(HANDOFF_FINISH_STAMP) || \
 	    { echo "FAIL handoff: the top was not finished with the partition's present GDS"; exit 1; }
 	@for view in $(HANDOFF_PARTITION_VIEWS); do \
 	    sum=$$(sha256sum < $(HANDOFF)/grebe_channel/$$view | cut -d ' ' -f 1); \
@@ -187,3 +195,37 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 	        { echo "FAIL handoff: the top was not laid out against the handed-over $$view"; exit 1; }; \
 	done
 	python3 flow/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/checks/abstracts.log $(foreach item,$(HANDOFF_ITEMS),'$(item)')
+
+# Read-back of the top's views
+# Each corner's session reads the kit, the top's abstract and timing model and its standalone functional
+# constraints into a wrapper, as a chip's flow would, and its port slacks are compared with flat timing of
+# the same layout. READBACK_CHECK_DIR is the check folder whose flat timing tables are read, by default
+# the one of the ECO's checks. Like the project's checks, this builds none of its inputs.
+READBACK_CHECK_DIR ?= build/checks/grebe_eco
+READBACK_GAP_PS := 10
+READBACK_LOG := $(HANDOFF)/checks/readback.log
+readback_table = $(HANDOFF)/checks/readback_$(1).tsv
+readback_flat_table = $(READBACK_CHECK_DIR)/flat_timing/ports_$(1)_func.tsv
+
+# A session that fails leaves no table, so the comparison fails too. The log is kept either way.
+.PHONY: handoff-readback
+handoff-readback:
+	mkdir -p $(HANDOFF)/checks
+	rm -f $(READBACK_LOG).new $(foreach corner,$(HANDOFF_CORNERS_grebe),$(call readback_table,$(corner)))
+	status=0; \
+	for corner in $(HANDOFF_CORNERS_grebe); do \
+	    echo "read-back of the top's views at the $$corner corner" >> $(READBACK_LOG).new; \
+	    ( $(call handoff_run,grebe,flow/scripts/handoff_readback.tcl,readback_$$corner, \
+	        READBACK_CORNER=$$corner READBACK_VIEWS=$(abspath $(HANDOFF)/grebe) \
+	        READBACK_SDC=$(abspath $(HANDOFF)/grebe/sdc/grebe_func_$$corner.sdc) \
+	        READBACK_TABLE=$(abspath $(call readback_table,$$corner)) $(HANDOFF_SETTINGS_grebe)) ) \
+	        >> $(READBACK_LOG).new 2>&1 || status=1; \
+	    grep -hE "^(INFO|FAIL|PORT|readback)" $(HANDOFF_WORK)/grebe/logs/readback_$$corner.out >> $(READBACK_LOG).new || true; \
+	done; \
+	python3 flow/checks/readback_compare.py $(READBACK_GAP_PS) \
+	    $(foreach corner,$(HANDOFF_CORNERS_grebe),$(corner) $(call readback_table,$(corner)) $(call readback_flat_table,$(corner))) \
+	    >> $(READBACK_LOG).new 2>&1 || status=1; \
+	mv $(READBACK_LOG).new $(READBACK_LOG); \
+	grep -E "^(FIGURE|UNCHECKED|PASS|FAIL|readback)" $(READBACK_LOG) || true; \
+	echo "$$(grep -c "^GAP" $(READBACK_LOG) || true) GAP lines in $(READBACK_LOG)"; \
+	test $$status -eq 0

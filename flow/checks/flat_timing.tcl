@@ -198,6 +198,40 @@ set channel [open $report w]
 puts $channel $paths
 close $channel
 
+# Worst slack at every port with a budget
+# The table is compared with a read-back of the hand-off views. The clocks and resets have no budget, and
+# a port that no path reaches is written as untimed. A table that can't be written is left out, so that
+# the comparison fails on it.
+set port_table [file join $report_dir ports_${corner}_${mode}.tsv]
+file delete -force $port_table
+if {[catch {
+    set rows {}
+    foreach name [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+        if {$name in {clk pclk rst_n presetn}} {
+            continue
+        }
+        # The stand-alone timer gives a port that reaches no pin a slack of zero.
+        set net [get_nets -quiet $name]
+        if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+            lappend rows "$name\tuntimed\tuntimed"
+            continue
+        }
+        set row [list $name]
+        foreach property {slack_max slack_min} {
+            set value [get_property [get_ports $name] $property]
+            lappend row [expr {abs($value) > 1e6 ? "untimed" : [format %.1f $value]}]
+        }
+        lappend rows [join $row \t]
+    }
+    set channel [open $port_table.new w]
+    puts $channel "port\tsetup_ps\thold_ps"
+    puts $channel [join $rows \n]
+    close $channel
+    file rename -force $port_table.new $port_table
+} message]} {
+    puts "INFO no port table: $message"
+}
+
 # Clock arrival at every register of clk
 # The latency of a pin is the midpoint of its early and late arrival from the rising edge of clk, so the
 # spread leaves out the derate's own widening. SRAM clock pins count as registers here.
