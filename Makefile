@@ -324,9 +324,10 @@ signoff-1.0:
 
 # CI
 # Five lanes run side by side: the sign-off command's checks of the sources at each level and of the ECO,
-# the layout of both levels and the ECO at full size through GDS, and the checks of each layout result, which start as soon as the
-# layout lane has made their input. Every step of a lane runs even after one fails, and the closing line
-# counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
+# the layout of both levels and the ECO at full size through GDS, and the checks of each layout result,
+# which start as soon as the layout lane has made their input. The top's scan shift runs on the ECO's
+# netlist, whose chains are release 1.0's with the gates added. Every step of a lane runs even after one
+# fails, and the closing line counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_PARTITION_STEPS := \
     "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel"
@@ -361,8 +362,6 @@ CI_CHECK_STEPS := \
     "$(CI_WAIT) place-grebe" \
     "$(MAKE) --no-print-directory check-rules-grebe_channel" \
     "$(MAKE) --no-print-directory early-grebe" \
-    "$(CI_WAIT) finish-grebe" \
-    "$(MAKE) --no-print-directory check-scan-shift-grebe" \
     "$(CI_WAIT) finish-grebe_eco" \
     "$(MAKE) --no-print-directory check-scan-shift-grebe_eco"
 CI_LANES := partition top eco layout check
