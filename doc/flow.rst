@@ -583,7 +583,9 @@ output in runs 25 and 29). The path from a partition's last chain flop to a
 top scan output spends both levels' output budgets, and nothing reads
 ``scan_out`` outside shift, so in functional use the top's scan outputs take
 the 11 core cycles of the shift period (setup multicycle 11, hold at the
-launching edge), as the interface specification allows.
+launching edge), as the interface specification allows. Release 1.1 gates
+every scan output with ``scan_en`` instead, so that exception is gone (see
+Release 1.1 below).
 
 Clock tree and routing in the partition
 ---------------------------------------
@@ -787,6 +789,74 @@ The check was seen to fail on a copy of the placed partition whose read
 backlog was turned back to R0: the macro and halo checks failed and the script
 exited 1. It also failed the partition's utilization at 55.8% when a new
 netlist came in smaller than the outline.
+
+Timing exceptions
+-----------------
+
+Every exception of the constraints stands under a comment with its reason.
+The table lists those that cut or widen paths inside one clock, which need a
+proof or a testbench assertion. The others bound crossings between ``clk`` and
+``pclk`` and the asynchronous resets, and sign-off's crossing check covers
+their schemes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - where
+     - proof or assertion
+   * - multicycle 11 (hold 10) to ``scan_out[35:0]``
+     - the top's functional constraints of release 1.0
+     - none, so it was release 1.0's open item. Release 1.1 removes it, and
+       the bench's scan-output monitor asserts in every run that each
+       ``scan_out`` bit is 0 while ``scan_en`` is low
+   * - multicycle 11 (hold 10) from ``scan_en``
+     - the flow's test-input constraints of both levels, which no sign-off
+       mode reads
+     - none: a listed miss. It rests on the interface rule that ``scan_en``
+       changes only while the clocks run at the shift period or are stopped.
+       Sign-off holds ``scan_en`` constant in each mode, so the exception
+       only steers the flow's repair
+   * - false path from ``test_mode``
+     - the flow's test-input constraints of both levels
+     - none: a listed miss, for the same reason, with the rule that
+       ``test_mode`` is set before the clocks start
+
+Release 1.1: scan-output gating
+-------------------------------
+
+Release 1.1 changes one thing: each of the 37 scan outputs passes through an
+AND gate with ``scan_en`` in front of its port buffer, so that it reads 0 in
+functional use. Release 1.0 is left as it was. Its RTL, constraints and
+scripts are not edited, and ``make`` still builds its databases. The change is
+an ECO on 1.0's routed top.
+
+``make eco-source`` copies ``rtl``, ``tb``, ``constraints`` and ``designs``
+into ``build/grebe_eco/src`` and applies the patches in ``eco/`` in order: the
+RTL (10), the testbench (20) and the functional constraints (30), which lose
+the multicycle on ``scan_out``. ``flow/eco/design_json.py`` writes the ECO's
+design file with its sources in that copy, and the patched RTL is synthesized
+as the reference of the ECO's netlist.
+
+``flow/eco/scan_out_gating.tcl`` reads 1.0's ``5_route.odb`` and finds
+everything by query. For each ``scan_out`` port it takes the port buffer
+that drives it and the net into that buffer (the chain's tail). The gate
+replaces fill cells near the buffer that cover exactly its width and have fill
+on both sides, so no site is left to fill again and the gate keeps clear of
+the padding of rule (b). Its ``B`` input joins the nearest net of the
+``scan_en`` buffer tree. Every start cell is then locked while the placer
+checks the gates, the wires of the changed nets are removed, and incremental
+global routing and detailed routing route them again. The stage stops if a
+start cell has moved or a net is left unrouted. The ECO is then finished as
+the top was, with the same settings (``flow/grebe_eco/config.mk``), which
+merges the unchanged partition GDS.
+
+Its sign-off configuration ``signoff/grebe_eco.toml`` includes the top's
+limits unchanged. Its ``[frozen]`` table starts from 1.0's routed top and
+keeps ports, pins, pin order, outline, clock tree, placement, netlist and
+logic, except for the gates, the scan ports' logic and the port buffers whose
+input the gates now drive. Its own goals are that no start cell moves and that
+no more than 37 cells are added, and it records the nets routed again.
 
 Status
 ------

@@ -155,9 +155,13 @@ The unused fields of a port slice read 0 whenever its valid bit is 0.
 ``scan_en`` and ``test_mode`` are 0 in functional use. For a scan test,
 ``test_mode`` is set to 1 before the clocks start and held until the test
 ends. ``scan_en`` may change only while both clocks run at the shift period of
-10 ns or are stopped. ``scan_out`` carries chain data only while ``scan_en``
-is 1; in functional use its value is undefined and must not be read. The
-constraints rely on these rules.
+10 ns or are stopped. ``scan_out`` reads 0 whenever ``scan_en`` is 0, and
+carries chain data only while ``scan_en`` is 1. Each bit is the AND of its
+chain's last flop and ``scan_en``, for the partitions' chains and the top's
+own alike, so in functional use the scan outputs are constant. This holds from
+release 1.1. In release 1.0 ``scan_out`` follows the chain's last flop in
+functional use too, and must not be read there. The constraints rely on these
+rules.
 
 Channel partition ports
 -----------------------

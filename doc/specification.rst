@@ -656,7 +656,11 @@ resets inactive. All flops are scanned except the first stages of
 synchronizers, and no chain ends on a synchronizer stage. Each partition has 8
 chains (about 1,100 flops each), and the top has 4 on ``clk`` and 1 on
 ``pclk``. Clock gates are ICGs, inferred or instantiated through
-``grebe_clock_gate``, with their test enable on ``scan_en``.
+``grebe_clock_gate``, with their test enable on ``scan_en``. From release
+1.1, every ``scan_out`` bit is gated by ``scan_en`` at the top, so it reads 0
+whenever ``scan_en`` is 0 and carries its chain only while ``scan_en`` is 1
+(the interface specification, Top-level ports). The partitions are unchanged, and their
+own scan outputs still follow their chains.
 
 Clocking
 --------
