@@ -323,19 +323,21 @@ signoff-1.0:
 	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log"
 
 # CI
-# Five lanes run side by side: the sign-off command's checks of the sources at each level and of the ECO,
-# the layout of both levels and the ECO at full size through GDS, and the checks of each layout result,
-# which start as soon as the layout lane has made their input. The top's scan shift runs on the ECO's
-# netlist, whose chains are release 1.0's with the gates added. Every step of a lane runs even after one
-# fails, and the closing line counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
+# Four lanes run side by side: the sign-off command's checks of the sources at each level, those of the
+# ECO after the partition's, the layout of both levels and the ECO at full size through GDS, and the
+# checks of each layout result, which start as soon as the layout lane has made their input. The ECO's
+# patched sources are made first, before any other lane needs them, and no more than two sign-off lanes
+# run at once, to hold the memory that their mutant proofs take (up to 4.5 GB each). The top's scan shift
+# runs on the ECO's netlist, whose chains are release 1.0's with the gates added. Every step of a lane runs
+# even after one fails, and the closing line counts the steps of all lanes. Coverage runs from the RTL
+# freeze on (README.rst).
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_PARTITION_STEPS := \
-    "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel"
+    "$(MAKE) --no-print-directory eco-source" \
+    "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel" \
+    "signoff run signoff/grebe_eco.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_eco"
 CI_TOP_STEPS := \
     "signoff run signoff/grebe.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe"
-CI_ECO_STEPS := \
-    "$(MAKE) --no-print-directory eco-source" \
-    "signoff run signoff/grebe_eco.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_eco"
 CI_LAYOUT_STEPS := \
     "$(MAKE) --no-print-directory place-grebe_channel" \
     "$(MAKE) --no-print-directory check-route-grebe_channel" \
@@ -364,7 +366,7 @@ CI_CHECK_STEPS := \
     "$(MAKE) --no-print-directory early-grebe" \
     "$(CI_WAIT) finish-grebe_eco" \
     "$(MAKE) --no-print-directory check-scan-shift-grebe_eco"
-CI_LANES := partition top eco layout check
+CI_LANES := partition top layout check
 
 # $(call ci_lane,STEPS,LOG) runs the steps in order and ends the log with its count.
 ci_lane = passed=0; failed=0; \
@@ -383,10 +385,9 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_PARTITION_STEPS),build/ci/partition.log) ) & partition_lane=$$!; \
 	( $(call ci_lane,$(CI_TOP_STEPS),build/ci/top.log) ) & top_lane=$$!; \
-	( $(call ci_lane,$(CI_ECO_STEPS),build/ci/eco.log) ) & eco_lane=$$!; \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS),build/ci/layout.log) ) & layout_lane=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS),build/ci/check.log) ) & check_lane=$$!; \
-	wait $$partition_lane; wait $$top_lane; wait $$eco_lane; wait $$layout_lane; wait $$check_lane; \
+	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$check_lane; \
 	logs="$(foreach lane,$(CI_LANES),build/ci/$(lane).log)"; \
 	for log in $$logs; do echo "==== $$log"; cat $$log; done; \
 	echo "==== steps"; grep -h "^== [a-zA-Z]* in " $$logs; \
