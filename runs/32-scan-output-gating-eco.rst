@@ -82,8 +82,8 @@ logic too, so that every change but the gates, the scan ports' logic and the
 were ``cells_added`` 37, ``cells_removed`` 0, ``cells_moved`` 0 and
 ``nets_rerouted`` 96.
 
-The bench and the scan shift
-----------------------------
+The bench, the scan shift, coverage and mutants
+-----------------------------------------------
 
 The bench's patch adds a monitor to every run and a scan shift at the end of
 the core-reset run. The sign-off command's ``bench`` check passed on the
@@ -109,3 +109,9 @@ simulation.
 and shifted them (37 of 37, 45,166 scan flops). Its first attempt stopped at
 the 1,200 s limit of the simulation build, with the machine loaded by the ECO's
 sign-off; the second build took 18 minutes at a light load.
+
+On the same build, ``--only mutants,coverage`` on the ECO's configuration
+passed both: coverage 5 of 5 items (one point left out in each of the two
+excluded default arms) and mutants 2 of 2 items, with the same three
+survivors at the top as release 1.0 (95, 97 and 98), which the patch does not
+touch.
