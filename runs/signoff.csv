@@ -37,3 +37,30 @@ grebe_channel,setup_slack_ns,0.030181
 grebe_channel,synth_cells,64372
 grebe_channel,timed_endpoints,38992
 grebe_channel,wire_length_um,737756
+grebe_eco,bench_channel_issue_pct,80.59
+grebe_eco,bench_cycles,27269
+grebe_eco,bench_idle_latency_max,8
+grebe_eco,bench_scan_out_gating_cycles,27265
+grebe_eco,bench_scan_out_gating_misses,0
+grebe_eco,bench_scan_out_gating_pclk_cycles,2421
+grebe_eco,bench_scan_out_low_after_shift,8
+grebe_eco,bench_scan_out_ones_in_shift,0
+grebe_eco,bench_scan_reset_lines_done,8
+grebe_eco,bench_scan_shift_cycles,300
+grebe_eco,bench_starvation_read_latency_max,1295
+grebe_eco,bench_window_end_ns,22774.1
+grebe_eco,bench_window_start_ns,3797.5
+grebe_eco,cell_area_um2,5340.45
+grebe_eco,core_area_um2,105305
+grebe_eco,die_area_um2,106468
+grebe_eco,eco_nets_rerouted,96
+grebe_eco,excepted_endpoints,1048
+grebe_eco,exceptions,18
+grebe_eco,hold_slack_ns,0.009912
+grebe_eco,max_delays_ns,10.8889
+grebe_eco,period_ns,0.8889
+grebe_eco,power_mw,109.964
+grebe_eco,setup_slack_ns,0.079433
+grebe_eco,synth_cells,32617
+grebe_eco,timed_endpoints,30865
+grebe_eco,wire_length_um,373360
