@@ -95,7 +95,7 @@ fi
 
 # Shift simulation
 echo "building the shift simulation of $LEVEL"
-if ! timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+if ! timeout 3600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --top scan_shift_tb -j "$JOBS" -Mdir "$BUILD/obj" -o scan_shift_tb -I"$BUILD" \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --x-initial unique \
         "$BUILD/kit/cells.v" "$BUILD/kit/extra.v" "$MACRO_MODEL" "${NETLISTS[@]}" tests/scan_shift_tb.sv \
