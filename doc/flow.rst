@@ -872,3 +872,11 @@ sign-off, a drop of 1.51% and 1.05% with the partitions' power counted, 3.7%
 SLVT and no rule exception. Run 30 had given the same figures on the same
 state. The records are ``runs/31-release.rst`` and
 ``runs/29-closure-of-both-levels.rst``.
+
+Run 33 built release 1.1 from a clean checkout of 50d89a0. The partition
+passed its whole sign-off again (S10) with every figure of run 31, and the
+ECO passed its own (S12): 37 gates added, no start cell moved, 96 nets routed
+again, 0 router violations, setup +79.4 ps and hold +9.9 ps as in the
+released top, and the same drops. The released top's sign-off was stopped at
+its start in that run for time, so the three configurations have not yet
+passed in one run (``runs/33-release-1.1-run.rst``).

@@ -87,3 +87,62 @@ um² of cells, the workload at 80.59% and the idle latency at 8 cycles. The
 ``lock`` check was not applicable in this checkout, which stands outside the
 project's usual place; ``signoff lock`` passed in the working checkout
 (``LOCK PASS``, 0 of 2 locked files changed).
+
+Checks on the ECO's database
+----------------------------
+
+::
+
+    PASS utilization: 57.3% at the floorplan against 57% within 1 point, 65.0% with padding and halos
+    FIGURE channel_width_max_um grebe 6.18
+    PASS slvt grebe: 3.7% of cells are SLVT, against at most 25%
+    PASS rules grebe: no exceptions to any of the three rules
+    FIGURE scan_shift_passed grebe_channel 8 of 8
+    FIGURE scan_shift_passed grebe 0
+    == FAILED: check-scan-shift-grebe
+    FIGURE four_state_unknown_outputs reset_core 0
+    FIGURE flat_setup_wns_ps slow func 29.8
+    FIGURE flat_hold_wns_ps fast func 7.1
+    FIGURE flat_boundary_skew_ps slow func 23.9
+    FIGURE flat_boundary_skew_ps fast func 18.9
+    checks: 10 passed, 1 failed
+
+The top's scan shift failed because its simulation build was stopped at the
+script's limit of 1,200 s, in the compiler, before any chain was shifted. The
+trace had found all 37 chains. The ECO's netlist and the partition's of run
+33 are byte for byte those of run 32, on which the same check passed all 37
+chains (``runs/32-scan-output-gating-eco.rst``), so the limit was raised to
+3,600 s. The check was not run again on run 33's build. Because of it and of
+the stopped S11, ``make signoff`` ended with exit 2.
+
+Hand-off and read-back
+----------------------
+
+``make handoff`` wrote 30 files from commit 50d89a0 and found every reserved
+M6 track free in both abstracts. The partition's GDS in the manifest is the
+one with which the released top was finished in the same build. ``make
+handoff-readback`` then read the top's abstract and its slow and fast models
+back under a one-instance wrapper::
+
+    FIGURE readback_worst_setup_gap_ps slow +53.0 phy_row_bank[13]
+    FIGURE readback_worst_hold_gap_ps slow +67.6 scan_in[33]
+    FIGURE readback_gaps slow 762
+    FIGURE readback_worst_setup_gap_ps fast +44.0 phy_row_bank[13]
+    FIGURE readback_worst_hold_gap_ps fast +47.7 scan_in[0]
+    FIGURE readback_gaps fast 823
+    PASS readback: 2 corners compared, 1585 gaps over 10 ps
+
+The 604 ports were compared at both corners. The gaps over 10 ps are
+listed in the log and explained in the integration notes: the reference
+register's early and late arrival under OCV and the reconvergence credit that
+flat timing gives, which one shifted delay in the chip's session cannot carry,
+and the model's insertion delay, about 30 ps after the reference register's
+arrival. The 76 scan-output checks are timed only in the read-back, since the
+model drops the ``scan_en`` gating.
+
+Not run or not passed
+---------------------
+
+- S11, the released top's sign-off, stopped at its start.
+- The top's scan shift on run 33's build, stopped at the build limit.
+- ``make ci`` end to end on the lanes of release 1.1.

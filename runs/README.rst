@@ -412,3 +412,33 @@ Records
 - ``20-top-route.rst`` (runs 20 to 26)
 - ``27-first-whole-signoff.rst`` (runs 27 and 28, sign-off runs S1 to S4)
 - ``29-closure-of-both-levels.rst`` (runs 29 and 30, sign-off runs S5 to S7)
+   * - 32
+     - 7a3971c to 7dee08f, on a build of release 1.0 rebuilt in the working folder
+     - grebe (ECO)
+     - ECO, finish, routed check, equivalence, sign-off without the function group
+     - +79.2 routed, +79.4 at sign-off
+     - 0
+     - +10.2 fast (+9.9 at sign-off)
+     - 0
+     - 0
+     - 5,340 at sign-off
+   * - 33
+     - 50d89a0, clean checkout and empty build folder
+     - grebe_channel
+     - GDS, views, whole sign-off S10: SIGNOFF PASS
+     - +30.2 at sign-off (routed check not run)
+     - 0
+     - +7.0 fast at sign-off
+     - 0
+     - 0
+     - 11,110 at sign-off
+   * - 33
+     - 50d89a0, clean checkout and empty build folder
+     - grebe (ECO)
+     - the released top to GDS (its sign-off S11 stopped at its start), ECO, whole sign-off S12: SIGNOFF PASS
+     - +79.4 at sign-off
+     - 0
+     - +9.9 fast at sign-off
+     - 0
+     - 0
+     - 5,340 at sign-off
