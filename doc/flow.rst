@@ -634,8 +634,8 @@ The top's tree starts at ``clk`` in the middle of the north edge and drives
 the top's registers, its SRAMs and the four partition clock pins. It is built
 with the stock builder and the partition's settings (``cts_setup.tcl``). The
 partitions' timing views give their internal latency as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, 294 to 411 ps
-at the slow corner and 161 to 240 ps at the fast one for the committed views.
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, 266 to 386 ps
+at the slow corner and 139 to 225 ps at the fast one in run 33.
 The builder takes these as the insertion delay of the partition pins and
 drives the pins early, so no setting of ours is needed. Its own skew figure
 counts the partition pins themselves, not the flops behind them, so we do not

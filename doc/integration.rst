@@ -11,13 +11,25 @@ specification <interface.rst>`_, and the design in the `specification
 <specification.rst>`_.
 
 Each figure below names the run that gave it, so that it can be refreshed
-from the next one. Run 28 gave most figures below, with its sign-off runs S3
-(partition) and S4 (top). Run 31 is the release run of 1.0 (S8 and S9,
-SIGNOFF PASS at each with the release bars), with the same outline, pins and
-grid as run 28 but one more VSS strap at the partition's east edge. It
-rebuilt the layout of run 30 (S6 and S7) from a clean checkout of 2962b05 and
-gave the same figures, and the hand-off views come from it. The run table and
-the records are in ``runs/``.
+from the next one. Run 33, the sign-off run of release 1.1, gave them. It ran
+``make signoff`` on a clean checkout of 50d89a0 with an empty build folder,
+which builds both levels and the ECO of release 1.1, signs off the partition
+(S10), the released top of 1.0 built again (S11) and the top of release 1.1
+(S12), and then runs the project's checks on the database of S12. The top's
+figures are those of S12. S11 was stopped just after it started and gave no
+figure, so where a figure of the top is the same as release 1.0's in run 31
+(S9) we say so. The hand-off views come from the same build folder. The run
+table and the records are in ``runs/``.
+
+Release 1.1 adds one gate in front of each scan output. Each of the 37
+``scan_out`` ports now passes through an AND gate with ``scan_en`` ahead of its
+port buffer, so that ``scan_out`` reads 0 while ``scan_en`` is low. The gates
+were added as an ECO on the routed top of 1.0, which placed 37 cells in the fill
+and routed 96 nets again. The outline, pins, power grid, placement and clock
+tree of the top are those of 1.0. The partition is the same build as in 1.0,
+so its netlist, abstract, timing views and parasitics are byte-identical to
+1.0's. Its GDS differs only in the time stamps that every write puts into the
+file.
 
 Outline
 -------
@@ -27,21 +39,21 @@ partitions stand at a y coordinate that is a multiple of 8.64 um, the least
 common multiple of the row height (0.27 um) and of three M6 tracks (0.192 um).
 
 =========================  ==========================  ==========================
-item (run 28, S3, S4)      ``grebe``                   ``grebe_channel``
+item (run 33, S10, S12)    ``grebe``                   ``grebe_channel``
 =========================  ==========================  ==========================
 die                        409.05 x 260.28 um          95.58 x 191.16 um
 die area                   106,468 um²                 18,271 um²
 core                       407.97 x 258.12 um          94.50 x 189.00 um
 core origin in the die     (0.54, 1.08) um             (0.54, 1.08) um
-placed cells               37,579 of its own (S4)      79,400 (S3)
-utilization at sign-off    75.4% (S4)                  65.3% (S3)
+placed cells               37,112 of its own (S12)     80,969 (S10)
+utilization at sign-off    75.4% (S12)                 65.7% (S10)
 signal layers              M1 to M7                    M1 to M6
 grid layers                M1, M2, M5 to M9            M1, M2, M5 to M7
 supply pins                M9 straps                   M7 straps
 =========================  ==========================  ==========================
 
 The four partitions are placed in the same orientation (R0) on one row, with
-channels of 6.18 um between them (run 28).
+channels of 6.18 um between them (run 33).
 
 ============  ==================  ===========
 instance      origin (um)         orientation
@@ -60,7 +72,7 @@ y = 199.80 to 260.28 um, holds the top logic and its three SRAMs (8.36 x
 x = 186.14 um, way 1 at 214.53 um and the prefetch queue at 242.90 um. In each
 partition the two backlog SRAMs sit in the north corners, the read backlog
 mirrored at x = 0.57 um and the write backlog at 86.66 um, both at y =
-156.48 um (run 28).
+156.48 um (run 33).
 
 The block can be placed in any orientation that keeps M6 running east to
 west (R0, MY, MX or R180), with its south edge facing the PHY. It must never be
@@ -77,9 +89,9 @@ Pins
 The signal pins of both levels are 0.024 x 0.084 um shapes on M5 at the die
 edge, centred on M5 tracks. The PHY pins are on the south edge and
 everything else is on the north edge. Each of the 140 PHY pins of the top
-stands directly below its partition pin (run 28).
+stands directly below its partition pin (run 33).
 
-.. list-table:: ``grebe`` pins, run 28
+.. list-table:: ``grebe`` pins, run 33
    :header-rows: 1
 
    * - edge
@@ -91,7 +103,7 @@ stands directly below its partition pin (run 28).
      - PHY commands, 35 per channel
      - ``phy_row_*``, ``phy_col_*``
      - 140
-     - 16.52 to 385.45, under the partition of each channel
+     - 22.38 to 366.54, under the partition of each channel
    * - north
      - AXI4 AR
      - ``s_axi_ar*``
@@ -106,7 +118,7 @@ stands directly below its partition pin (run 28).
      - completions, 49 per channel
      - ``cpl_*``
      - 196
-     - 76.62 to 353.58
+     - 74.12 to 353.58
    * - north
      - APB4
      - ``apb_*``
@@ -126,7 +138,7 @@ stands directly below its partition pin (run 28).
      - scan and test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 76
-     - chains 48.40 to 401.39, ``scan_en`` 205.64, ``test_mode`` 206.22
+     - chains 48.40 to 401.39, ``scan_en`` 205.64, ``test_mode`` 207.47
    * - north
      - all
      -
@@ -141,14 +153,16 @@ stands directly below its partition pin (run 28).
      - supply
      - ``VDD``, ``VSS``
      - 76 and 75 straps
-     - M9, 1.6 um wide, 5.4 um pitch for each net, full height
+     - M9, 1.6 um wide, 5.4 um pitch for each net, full core height
 
-The partition has 399 signal pins (run 28). Its 35 PHY pins are on the south
+The partition has 399 signal pins (run 33). Its 35 PHY pins are on the south
 edge. The 364 pins on the north edge carry requests, credits, the retirement
 broadcast, configuration, completions, status, ``clk`` (at x = 47.82 um, the
 middle of the edge), ``rst_n``, ``scan_en``, ``test_mode`` and its 8 chains.
-Its supply pins are M7 straps, 13 shapes of ``VDD`` and 11 of ``VSS``, which
-the top's M8 straps land on. None of these pins is seen by the chip.
+Its supply pins are M7 straps, 13 shapes of ``VDD`` and 12 of ``VSS``, which
+the top's M8 straps land on. Nine of each net run the full height, and the
+others are short straps over the two SRAMs. None of these pins is seen by the
+chip.
 
 Reserved M6 tracks
 ------------------
@@ -161,7 +175,7 @@ tracks lie at y = 0.016 + 0.064 k um from its origin, and the reserved ones are
 those with k a multiple of 3, at y = 0.016 + 0.192 j um.
 
 ==========================  ==============================  ===================
-level (run 28)              reserved tracks                 count
+level (run 33)              reserved tracks                 count
 ==========================  ==============================  ===================
 ``grebe_channel``           y = 0.016 to 191.056 um, full   996
                             width of the partition
@@ -176,13 +190,13 @@ blockage on each reserved track keeps the block's router off it. That
 blockage is not part of any view. The partition's abstract instead writes its
 M6 obstruction as 996 stripes that leave 0.048 um free on each side of every
 reserved centre line, which is room for a minimum-width wire at minimum
-spacing (run 28). The rule script found no routed wire on a reserved track at
-either level (run 27, the same databases as run 28). The top's abstract,
-which ``make handoff`` writes, leaves the same tracks open over the whole
-partition row. ``make handoff`` checks both abstracts for obstructions and
-pins on the reserved tracks over every copy of the partition, and stops if it
-finds one. On the views of run 31 it found all 996 reserved tracks free in
-both abstracts.
+spacing (run 33). The rule script found no routed wire on any of the 996
+reserved tracks at either level (run 33, on the databases of S10 and S12).
+The top's abstract, which ``make handoff`` writes, leaves the same tracks open
+over the whole partition row. ``make handoff`` checks both abstracts for
+obstructions and pins on the reserved tracks over every copy of the partition,
+and stops if it finds one. On the views of run 33 it found all 996 reserved
+tracks free in both abstracts.
 
 The GPU's router can use these tracks under the following conditions:
 
@@ -228,17 +242,17 @@ four-stream workload in the functional mode, with ``clk`` at 1.125 GHz and
 power of the partition's own run, so its total is the block's. The top's own
 column below is that total less the four partitions.
 
-================================  =============  =============  ===============
-mW                                partition, S8  top's own, S9  block, S9
-================================  =============  =============  ===============
-internal                          9.06           18.10          54.35
-switching                         3.89           4.37           19.94
-leakage                           0.56           0.41           2.67
-SRAM estimates, 3 mW each         6.00           9.00           33.00
-total                             19.52          31.88          109.96
-of which clock network            3.06           4.30           16.54
-of which SRAMs, with estimates    7.38           16.30          45.81
-================================  =============  =============  ===============
+================================  ================  ================  ===============
+mW                                partition, S10    top's own, S12    block, S12
+================================  ================  ================  ===============
+internal                          9.06              18.10             54.35
+switching                         3.89              4.37              19.94
+leakage                           0.56              0.41              2.67
+SRAM estimates, 3 mW each         6.00              9.00              33.00
+total                             19.52             31.88             109.96
+of which clock network            3.06              4.30              16.54
+of which SRAMs, with estimates    7.38              16.30             45.81
+================================  ================  ================  ===============
 
 Twelve instances therefore draw about 1.32 W, of which 396 mW is the SRAM
 estimate. Glitch power is left out, because the activity comes from a
@@ -251,7 +265,7 @@ supplies, at the partition's M7 pins and at the top's bump feed points, as a
 share of 0.70 V.
 
 =====  ===========================  ===========================  ================
-rail   partition, S8 (at most 1%)   top, S9 (at most 2%)         sum (at most 3%)
+rail   partition, S10 (at most 1%)  top, S12 (at most 2%)        sum (at most 3%)
 =====  ===========================  ===========================  ================
 VDD    0.66% (4.61 mV)              1.51% (10.6 mV)              2.17% (15.2 mV)
 VSS    0.72% (5.02 mV)              1.05% (7.36 mV)              1.77% (12.4 mV)
@@ -261,8 +275,10 @@ The partition's worst points are a flop at (90.21, 150.39) um for ``VDD`` and
 the read backlog SRAM for ``VSS``. The top's are stream-table way 1 for ``VDD``
 and the prefetch queue for ``VSS``, both in the band. The top's run draws the
 block's whole 109.96 mW from the bumps, each partition at the 19.52 mW of its
-own run (S9's power note). Run 30 (S6 and S7) gave the same drops. The drops are estimates, because the SRAMs count at
-their Liberty power plus 3 mW each.
+own run (S12's power note). Release 1.0's top gave the same power and drops in
+run 31 (S9), so the 37 gates of the ECO do not show in the last digit of
+either. The drops are estimates, because the SRAMs count at their Liberty
+power plus 3 mW each.
 
 Clocks
 ------
@@ -284,34 +300,48 @@ registers, which is also the reference of that level's port budgets.
 =======  ==================  ==========  ==========  ==========  ======
 clock    registers of        slow (ps)   typ. (ps)   fast (ps)   run
 =======  ==================  ==========  ==========  ==========  ======
-clk      ``grebe``           457.4       330.6       258.3       S4
-pclk     ``grebe``           87.0        59.9        45.3        S4
-clk      ``grebe_channel``   323.8       233.5       182.0       S3
+clk      ``grebe``           447.2       319.1       246.4       S12
+pclk     ``grebe``           77.5        54.3        41.8        S12
+clk      ``grebe_channel``   317.5       222.5       169.3       S10
 =======  ==================  ==========  ==========  ==========  ======
 
 The partition's timing views give its internal latency as clock tree path arcs
-on ``clk``, 294 to 411 ps at the slow corner and 161 to 240 ps at the fast one
-over their slew table (run 28). Flat timing across the hierarchy, on the S1 and
-S2 outputs of run 27 (the same layout as run 28), puts all registers of the
-block between 439.5 and 487.1 ps from the ``clk`` pin at the slow corner and
-between 239.2 and 280.1 ps at the fast one. That is a spread of 47.5 and
-40.9 ps, and the skew across the partition boundary is 24.8 and 16.3 ps,
-against the specification's 120 ps. At the port registers themselves the skew
-is 22.3 ps at the slow corner in the top (458 registers, S4) and 12.1 ps in
-the partition (613 registers, S3).
+on ``clk``, 266 to 386 ps at the slow corner and 139 to 225 ps at the fast one
+over their slew table (run 33). Flat timing across the hierarchy, on the
+outputs of S10 and S12, puts all registers of the block between 428.8 and
+474.9 ps from the ``clk`` pin at the slow corner and between 226.2 and
+268.7 ps at the fast one. That is a spread of 46.1 and 42.5 ps, and the skew
+across the partition boundary is 23.9 and 18.9 ps, against the
+specification's 120 ps. At the port registers themselves the skew is 11.8 ps
+at the slow corner in the top (454 registers, S12) and 13.9 ps in the
+partition (615 registers, S10).
 
 The external delays in the constraints count from the level's clock as it
 arrives at its registers, not from the clock pin. The constraints take as
 reference the register whose arrival is nearest the mean of the level's
-registers at all corners. In S4 that is
-``u_read_intake.head_select[38]$_DFFE_PP_/CLK`` for ``clk`` (457.4 ps at the
-slow corner) and ``u_apb_bridge.hold_wdata[30]$_DFFE_PP_/CLK`` for ``pclk``,
-and in S3 the partition's ``u_window.entry_served[42]$_DFF_P_/CLK``. The
-chip's tree must therefore drive the ``clk`` pin early by the block's
+registers. Sign-off times each corner in a session of its own, so each corner
+has its own reference register. The table gives them for the functional mode
+(S12 for ``grebe``, S10 for ``grebe_channel``), and the shift mode takes the
+same ones.
+
+==================  =====  ======  ==============================================================
+level (run 33)      clock  corner  reference clock pin
+==================  =====  ======  ==============================================================
+``grebe``           clk    slow    ``u_read_ordering.retired_sequence[31]$_DFFE_PP_/CLK``
+``grebe``           clk    fast    ``g_channel[2].u_dispatch.u_read_queue.entry[173]$_DFFE_PP_/CLK``
+``grebe``           pclk   slow    ``u_apb_bridge.hold_strobe[1]$_DFFE_PP_/CLK``
+``grebe``           pclk   fast    ``u_apb_bridge.hold_wdata[31]$_DFFE_PP_/CLK``
+``grebe_channel``   clk    slow    ``u_window.g_entry[24].stored_line[2]$_DFF_P_/CLK``
+``grebe_channel``   clk    fast    ``u_row_picker.activate_grant[59]$_SDFF_PP0_/CLK``
+==================  =====  ======  ==============================================================
+
+The chip's tree must therefore drive the ``clk`` pin early by the block's
 insertion delay, so that the block's registers see each edge together with
 the GPU's and the PHY's registers at the far end of each port path. The
 reference pin changes with each layout, and the standalone constraints of the
-hand-off views carry it resolved.
+hand-off views carry it resolved. They are written in a session of their own
+and can name another register near the mean. In run 33 the registers that they
+name arrive within 1.4 ps of sign-off's own in S12's and S10's timing.
 
 Resets
 ------
@@ -320,8 +350,8 @@ Resets
 active low. Each is synchronized in the top by two flops with an asynchronous
 clear, and all other flops reset synchronously. Both pins are bounded to one
 core cycle (888.9 ps) from the pin to the synchronizers' clears, with hold
-cut. The recovery slack at the slow corner is +801.6 ps for ``rst_n`` and
-+726.8 ps for ``presetn`` (S4).
+cut. The recovery slack at the slow corner is +754.8 ps for ``rst_n`` and
++844.9 ps for ``presetn`` (S12).
 
 ===============================  ===========  ================================
 synchronizer                     clock        resets
@@ -377,22 +407,27 @@ Scan and test mode
 
 The block has 37 scan chains, each with a ``scan_in`` and a ``scan_out``
 port on the top. In functional use ``scan_en`` and ``test_mode`` must be held
-at 0.
+at 0. From release 1.1 on, every ``scan_out`` port reads 0 while ``scan_en``
+is 0, so the scan outputs carry no functional activity to the chip.
 
 =======================  ====================  ======  ==========================
-ports                    chains                clock   flops per chain (run 28)
+ports                    chains                clock   flops per chain (run 33)
 =======================  ====================  ======  ==========================
 bits 8c+7 to 8c          8 in partition c      clk     1,197 or 1,198
-bits 35 to 32            4 in the top          clk     1,697
-bit 36                   1 in the top          pclk    51
+bits 35 to 32            4 in the top          clk     1,697 or 1,698
+bit 36                   1 in the top          pclk    52
 =======================  ====================  ======  ==========================
 
-The chains hold 45,166 scan flops (run 30). Only the six first stages of
+The chains hold 45,166 scan flops (run 33). Only the six first stages of
 synchronizers are on no chain, as the plan leaves them out. The second stages
 of the three reset synchronizers have an asynchronous clear, which no scan
-flop of the kit has, so each keeps its flop behind a scan mux. A load of the longest chain takes 16.97 us at
-10 ns. All chains shifted their pattern without a mismatch in the scan shift
-simulation of the run 30 layout, which runs without delays and in two states.
+flop of the kit has, so each keeps its flop behind a scan mux. A load of the
+longest chain takes 16.98 us at 10 ns. The scan shift simulation runs without
+delays and in two states. In run 33 the partition's eight chains shifted their
+pattern without a mismatch. Its run on the top's 37 chains, on the netlist of
+release 1.1, was stopped while it was being compiled and gave no result, so
+the last pass of the top's chains is that of the run 30 layout of release 1.0.
+The ECO leaves the chains as they were and adds a gate after each of them.
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
 10 ns. ``test_mode`` holds the synchronized resets inactive, which leaves
@@ -423,7 +458,7 @@ with 5% OCV (10% on the SRAMs). Inputs are driven by ``BUFx4_ASAP7_75t_R``,
 and outputs load 5 fF (10 fF on ``phy_*`` and ``cpl_*``). In shift all ports
 take 3 ns against the 10 ns clocks. The minimum delay is 0 on all ports.
 
-.. list-table:: ``grebe`` budgets, with the worst port slack in S4 (functional mode)
+.. list-table:: ``grebe`` budgets, with the worst port slack in S12 (functional mode)
    :header-rows: 1
 
    * - ports
@@ -434,43 +469,49 @@ take 3 ns against the 10 ns clocks. The minimum delay is 0 on all ports.
    * - AR and AW inputs (valid, address, ID)
      - clk
      - 400 ps in
-     - +42.0 ps
-     - +11.8 ps
+     - +102.5 ps
+     - +11.7 ps
    * - ``s_axi_arready``, ``s_axi_awready``
      - clk
      - 400 ps out
-     - +189.0 ps
-     - +88.6 ps
+     - +166.1 ps
+     - +112.4 ps
    * - ``cpl_*``
      - clk
      - 445 ps out
-     - +124.0 ps
-     - +55.5 ps
+     - +144.3 ps
+     - +56.5 ps
    * - ``phy_*``
      - clk
      - 355 ps out
-     - +196.2 ps
-     - +82.8 ps
+     - +169.4 ps
+     - +94.6 ps
    * - APB4 inputs
      - pclk
      - 4 ns in
-     - +5.58 ns
-     - +12.2 ps
+     - +5.59 ns
+     - +10.2 ps
    * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
      - pclk
      - 4 ns out, and 10 ns from ``clk``
-     - +1.61 ns
-     - +71.1 ps
-   * - ``scan_in``, ``scan_out``, bits 35 to 0
+     - +1.70 ns
+     - +47.9 ps
+   * - ``scan_in``, bits 35 to 0
      - clk
-     - 400 ps in and out
-     - +60.6 ps
-     - +12.9 ps
-   * - ``scan_in[36]``, ``scan_out[36]``
+     - 400 ps in
+     - +152.8 ps
+     - +23.7 ps
+   * - ``scan_in[36]``
      - pclk
-     - 4 ns in and out
-     - +5.56 ns
-     - +65.2 ps
+     - 4 ns in
+     - +5.74 ns
+     - +78.0 ps
+   * - ``scan_out``, all bits
+     - clk, pclk
+     - 400 ps out on ``clk``, 4 ns on ``pclk``, constant 0 in the
+       functional mode from release 1.1 on
+     -
+     -
    * - ``scan_en``, ``test_mode``
      - clk
      - held at 0 (1 in shift)
@@ -479,21 +520,25 @@ take 3 ns against the 10 ns clocks. The minimum delay is 0 on all ports.
    * - ``rst_n``, ``presetn``
      -
      - 888.9 ps to the synchronizers
-     - +726.8 ps
+     - +754.8 ps
      -
 
 The APB4 outputs have a path through logic from ``apb_psel`` and
 ``apb_penable``, which ends an access at once while the core is in reset, so
 their worst setup figure is that input-to-output path against the sum of both
 budgets. Paths between ``clk`` and ``pclk`` inside the bridge are bounded to
-one core cycle.
+one core cycle. In release 1.1 the functional mode holds ``scan_en`` at 0, so
+every ``scan_out`` port is constant and has no path to time, and its 1.0
+exception is gone. The shift mode still times it against the 3 ns budget.
+Each slack in these tables is the worst of sign-off's per-endpoint paths that
+start or end at a port of the row.
 
 The partition's budgets are shares of the same cycle, set from the top's
 timing between its flops and the partition pins. The top's paths to and from
 the partitions are timed by the partitions' views in sign-off and flat in the
 project's check.
 
-.. list-table:: ``grebe_channel`` budgets, with the worst port slack in S3 (functional mode)
+.. list-table:: ``grebe_channel`` budgets, with the worst port slack in S10 (functional mode)
    :header-rows: 1
 
    * - ports
@@ -504,19 +549,19 @@ project's check.
    * - ``rst_n``, ``req_*``, ``ord_*``, ``cfg_*``, ``scan_in``
      - clk
      - 400 ps in
-     - +122.5 ps
+     - +114.1 ps
      - +10.5 ps
    * - ``crd_*``, ``cpl_*``, ``sts_*``, ``scan_out``
      - clk
      - 460 ps out
-     - +76.3 ps
-     - +48.1 ps
+     - +89.0 ps
+     - +46.8 ps
    * - ``phy_*``
      - clk
      - 580 ps out (355 ps at the top's port, 103 ps for its buffer and wire
        and 122 ps for skew)
-     - +62.2 ps
-     - +68.2 ps
+     - +57.8 ps
+     - +78.1 ps
    * - ``scan_en``, ``test_mode``
      - clk
      - held at 0 (1 in shift)
@@ -562,21 +607,23 @@ estimates:
 - all power and drop figures, because each SRAM counts at its Liberty
   clock power plus the 3 mW estimate (33 mW of the block's 109.96 mW),
 - the top's figures at the partition pins (slack, insertion delay and
-  power), because S4 sees the partitions only through their abstract and
-  timing views, and each partition's power is its own run's, spread over its outline.
+  power), because S12 sees the partitions only through their abstract and
+  timing views, and each partition's power is its own run's, spread over its
+  outline.
 
 Flat timing across the hierarchy, on the netlists and parasitics of both
 levels with the partition placed four times, checks the top's timing at the
-partition pins (run 27 outputs, the same layout as run 28). It met setup and
-hold in both modes at both corners, with a worst setup of +17.8 ps (functional,
-slow) and a worst hold of +5.9 ps (fast). The port slacks above are those of
-S4.
+partition pins (run 33, on the outputs of S10 and S12). It met setup and
+hold in both modes at both corners, with a worst setup of +29.8 ps (functional,
+slow) and a worst hold of +7.1 ps (fast). The port slacks above are those of
+S12 and S10.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the last layout
-of each level. It writes a manifest with the source, commit and checksum of
+of each level. From release 1.1 on, the top's views come from the ECO's
+database. It writes a manifest with the source, commit and checksum of
 each file, and a README with the reserved-track check and each level's
 sign-off verdict.
 
@@ -611,15 +658,170 @@ from the routed database at its corner with every port delay resolved to its
 reference register clock pin. It needs no such procedure, and the chip's
 timing should read it. The routes are extracted with the kit's single set of
 extraction rules, and the SPEF files of the corners therefore carry the same
-parasitics, as in S3 and S4.
+parasitics, as in S10 and S12.
 
 The top's GDS already contains the four partitions, and the chip must take
 it whole rather than merge the partition's GDS into it again. The partition
 cell in it equals the partition's own GDS, cell by cell (285 cells compared
-in runs 30 and 31), because the top's grid names its vias apart. The 11 SRAMs are
+in run 33, in the top of 1.0 and in the ECO's), because the top's grid names
+its vias apart. The 11 SRAMs are
 empty cells in both GDS files, because the kit's register file has no
 layout, and the chip must supply their layout.
 
-This is release 1.0, at commit 2962b05. Run 31, built from a clean checkout
-of that commit, ended in SIGNOFF PASS with the release bars at the partition
-(S8) and at the top (S9), and its build folder gave the hand-off views.
+This is release 1.1, at commit 50d89a0. Run 33, built from a clean checkout
+of that commit, ended in SIGNOFF PASS at the partition (S10) and at the top
+of release 1.1 (S12), with every check run. It ran with the sign-off
+command's usual bars, not with the release bars of run 31. S11, the sign-off
+of release 1.0's top, was stopped just after it started and gave no verdict,
+and of the project's checks the top's scan shift simulation was stopped too,
+so ``make signoff`` ended with a failure. The other ten checks passed. The
+hand-off views come from the build folder of run 33.
+
+Read-back of the top's views
+----------------------------
+
+``make handoff-readback`` reads the top's hand-off views back into a
+chip-level timing session, as the chip's flow would, and compares the port
+slacks with flat timing of the same layout. We ran it on the build folder of
+run 33. Each corner's session loads the kit's cell views, the top's abstract
+and its timing model, wraps the model in a netlist whose ports are the top's
+signal pins, and applies the standalone functional constraints of that
+corner.
+
+The standalone constraints count every port budget from a register clock pin
+inside the top, which the model hides. The session therefore drops that pin
+and moves each budget by the time at which the chip's registers see the clock
+edge, that is the clock's arrival at the top's clock pin through its driving
+cell plus the model's insertion delay. The insertion delay is the mean of the
+model's rising and falling ``max_clock_tree_path`` arcs at zero slew. An input
+delay grows by the shift and an output delay shrinks by it, which moved all
+1,208 port delays.
+
+=====  ======  ===================  ================  ==========  ===========================
+clock  corner  arrival at the pin   model insertion   shift       reference, nominal (S12)
+=====  ======  ===================  ================  ==========  ===========================
+clk    slow    19.9 ps              457.1 ps          476.9 ps    447.2 ps
+clk    fast    9.0 ps               261.9 ps          270.9 ps    246.4 ps
+pclk   slow    9.8 ps               63.7 ps           73.5 ps     77.5 ps
+pclk   fast    4.7 ps               35.5 ps           40.2 ps     41.8 ps
+=====  ======  ===================  ================  ==========  ===========================
+
+Of the 604 signal ports, 579 are timed in the read-back. The other 25 are
+untimed in flat timing too: the unread address bits (``addr[6:0]`` of AR and
+AW, ``apb_paddr[1:0]``), ``apb_pprot``, the four constant completion bits,
+``scan_en`` and ``test_mode``. The table gives the range of the gap, read-back
+slack minus flat slack, over the ports of each interface. A positive gap means
+that the read-back shows more margin than flat timing. Over both corners, 1,585
+port checks differ by more than 10 ps (762 at the slow corner and 823 at the
+fast one). The causes below the table account for them.
+
+.. list-table:: Read-back minus flat port slack, functional mode (ps, run 33)
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+     - causes
+   * - AR and AW inputs (valid, address, ID), 102
+     - -7.5 to +3.0
+     - +59.5 to +67.0
+     - -12.7 to -7.0
+     - +41.1 to +45.2
+     - 1, 3
+   * - ``scan_in``, bits 35 to 0 (35 compared)
+     - -6.9 to +5.5
+     - +56.2 to +67.6
+     - -14.0 to -5.3
+     - +38.9 to +47.7
+     - 1, 3
+   * - ``s_axi_arready``, ``s_axi_awready``
+     - +22.8 to +30.9
+     - -38.4 to -23.5
+     - +19.7 to +28.6
+     - -27.6 to -23.0
+     - 1, 2, 3
+   * - ``cpl_*``, 196
+     - +9.8 to +39.5
+     - -46.3 to -18.3
+     - +14.6 to +29.2
+     - -33.3 to -19.5
+     - 1, 2, 3
+   * - ``phy_*``, 140
+     - +36.7 to +53.0
+     - -12.1 to +3.0
+     - +28.8 to +44.0
+     - -19.2 to -6.8
+     - 1, 2, 3
+   * - APB4 inputs, 54
+     - +8.6 to +12.1
+     - +2.5 to +4.2
+     - +4.2 to +6.3
+     - +1.3 to +2.1
+     - 1, 3
+   * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - +11.5 to +12.4
+     - +14.0 to +14.5
+     - +5.9 to +6.3
+     - +6.9 to +7.2
+     - 1, 3
+   * - ``scan_in[36]``
+     - +3.1
+     - +9.1
+     - +1.4
+     - +4.8
+     -
+   * - ``scan_out``, all 37 bits, and ``scan_in[35]``
+     - read-back only
+     - read-back only
+     - read-back only
+     - read-back only
+     - 4
+
+The causes are the following.
+
+1. Flat timing counts each input and output budget from the reference
+   register's early or late arrival under the 5% OCV, whichever is worse for
+   the check, while the read-back moves the budget by one delay. The
+   difference is about 5% of the reference's arrival, 22 ps (slow) and 12 ps
+   (fast) on ``clk`` and 4 and 2 ps on ``pclk``. It makes flat timing stricter
+   on input hold and output setup.
+2. Flat timing gives an output path the clock reconvergence pessimism credit
+   of the tree that its launch register shares with the reference register.
+   The model cannot carry that credit, so the gap of an output depends on
+   where its launch register hangs on the tree. That is why the completions
+   and the AXI ready outputs differ by channel and by port.
+3. The model's insertion delay puts the chip's registers 29.7 ps (slow) and
+   24.5 ps (fast) after the nominal arrival of the top's reference register,
+   close to the latest partition registers (474.9 and 268.7 ps in flat
+   timing). Inputs therefore arrive later in the read-back, which loses setup
+   and gains hold, and outputs gain setup and lose hold. On ``pclk`` the shift
+   lies 4.0 and 1.6 ps before the reference.
+4. The ECO's gates hold every ``scan_out`` at 0 in the functional mode, and
+   ``scan_in[35]`` reaches its chain only through the scan mux of a reset
+   synchronizer, which ``scan_en`` at 0 closes. Flat timing applies that
+   constant and times none of these ports. The model has dropped the gating
+   and times them, at +17.1 ps setup (slow) and +29.1 ps hold (fast) at worst
+   against the 400 ps budgets on ``clk``.
+
+At the input hold and the output setup, causes 1 and 3 add up to about 52 ps
+at the slow corner and 37 ps at the fast one, which covers most of each gap.
+We have not broken down the rest, at most 16 ps on any interface. At the input
+setup and the output hold the two causes mostly cancel.
+
+For the chip team this means the following:
+
+- the read-back overstates the hold margin at the AXI and scan inputs by up
+  to 67.6 ps at the slow corner and 47.7 ps at the fast one, so chip-level hold
+  at the inputs should be judged with the flat figures (worst +11.5 ps at the
+  AXI inputs and +23.8 ps at ``scan_in``, fast corner),
+- it overstates the setup margin at the outputs by up to 53.0 ps on ``phy_*``
+  and 39.5 ps on ``cpl_*``, so chip-level setup at the outputs should be
+  judged with the flat figures (worst +129.6 ps on ``phy_*`` and +108.4 ps on
+  ``cpl_*``, slow corner),
+- at the input setup and the output hold the read-back is the stricter view
+  by up to 14.0 and 46.3 ps, and can be used as it is,
+- the ``scan_out`` ports and ``scan_in[35]`` carry no functional path, and
+  the chip's functional mode should exclude them rather than close timing on
+  the model's arcs. Their shift timing is the shift mode's.
