@@ -810,17 +810,29 @@ their schemes.
      - none, so it was release 1.0's open item. Release 1.1 removes it, and
        the bench's scan-output monitor asserts in every run that each
        ``scan_out`` bit is 0 while ``scan_en`` is low
-   * - multicycle 11 (hold 10) from ``scan_en``
+   * - multicycle 11 (hold 10) from ``scan_en``, and at the top its bound
+       of 9.78 ns to ``pclk``
      - the flow's test-input constraints of both levels, which no sign-off
        mode reads
-     - none: a listed miss. It rests on the interface rule that ``scan_en``
-       changes only while the clocks run at the shift period or are stopped.
-       Sign-off holds ``scan_en`` constant in each mode, so the exception
-       only steers the flow's repair
+     - the assertion of the test inputs' rule in the scan shift test of each
+       level's routed netlist (``tests/scan_shift_tb.sv``): at every change
+       of ``scan_en`` the clocks are stopped, or the change comes no later
+       than 0.4 ns (the constraints' input delay) after a rising edge, and
+       the next rising edge comes no sooner than 9.78 ns after the launching
+       one. It checks the test's own stimulus, which keeps the rule of the
+       interface specification that the exception rests on; what a tester
+       applies is outside the design. Sign-off holds ``scan_en`` constant in
+       each mode, so the exception only steers the flow's repair
    * - false path from ``test_mode``
      - the flow's test-input constraints of both levels
-     - none: a listed miss, for the same reason, with the rule that
-       ``test_mode`` is set before the clocks start
+     - the same assertion: ``test_mode`` changes only while the clocks are
+       stopped, with no rising edge within 50 ns before or after the change
+
+The assertion stands only in the scan shift test. The bench's shift at the end
+of ``reset_core`` (release 1.1's patch) runs at the functional period and sets
+``test_mode`` with the clocks running, outside the rule. It is a zero-delay
+simulation that checks the scan-output gating and the return to functional
+use, not the test inputs' timing.
 
 Release 1.1: scan-output gating
 -------------------------------

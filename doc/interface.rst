@@ -153,9 +153,11 @@ The unused fields of a port slice read 0 whenever its valid bit is 0.
 ``apb_pready`` is high, and ``apb_prdata`` is then 0 for a write.
 
 ``scan_en`` and ``test_mode`` are 0 in functional use. For a scan test,
-``test_mode`` is set to 1 before the clocks start and held until the test
-ends. ``scan_en`` may change only while both clocks run at the shift period of
-10 ns or are stopped. ``scan_out`` reads 0 whenever ``scan_en`` is 0, and
+``test_mode`` is set to 1 while the clocks are stopped, before they start, and
+held until they have stopped again. ``scan_en`` may change only while both
+clocks are stopped, or while both run at the shift period of 10 ns and then
+no later than 0.4 ns after a rising edge of ``clk``, so that its fan-out has 11
+core cycles (9.78 ns) before the next rising edge. ``scan_out`` reads 0 whenever ``scan_en`` is 0, and
 carries chain data only while ``scan_en`` is 1. Each bit is the AND of its
 chain's last flop and ``scan_en``, for the partitions' chains and the top's
 own alike, so in functional use the scan outputs are constant. This holds from

@@ -105,14 +105,15 @@ if ! timeout 3600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -W
     finish 0 FAIL
     exit 1
 fi
-timeout 600 "$BUILD/obj/scan_shift_tb" +verilator+rand+reset+2 +verilator+seed+1 > "$BUILD/shift.log" 2>&1
+# SCAN_PLUSARGS adds plusargs to the run, such as +scan_rule_bad, which breaks the rule of the test inputs.
+timeout 600 "$BUILD/obj/scan_shift_tb" +verilator+rand+reset+2 +verilator+seed+1 ${SCAN_PLUSARGS:-} > "$BUILD/shift.log" 2>&1
 sim_status=$?
 grep "^FIGURE" "$BUILD/shift.log" | sed "s/^FIGURE /FIGURE $LEVEL /"
 
 chains=$(grep -c "^FIGURE scan_chain " "$BUILD/shift.log")
 failed=$(sed -n 's/^FIGURE scan_chains_failed \([0-9]*\) of .*/\1/p' "$BUILD/shift.log")
 if [ "$sim_status" -ne 0 ] || [ -z "$failed" ] || ! grep -q "^SCAN PASS" "$BUILD/shift.log"; then
-    grep -m3 -E "SCAN FAIL|%Error|Error" "$BUILD/shift.log"
+    grep -m3 -E "SCAN RULE MISS|SCAN FAIL|%Error|Error" "$BUILD/shift.log"
     finish "$(( chains - ${failed:-$chains} )) of $chains" FAIL
     exit 1
 fi

@@ -438,8 +438,8 @@ def main():
         handle.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(map(str, lengths)) + "};\n")
         handle.write("localparam bit INVERT [CHAINS] = '{" + ", ".join(map(str, inverts)) + "};\n")
 
-    # Design under test: both clocks on the shift clock, scan and test mode on, resets released and
-    # every other input at 0.
+    # Design under test: both clocks on the shift clock, scan_en and test_mode from the testbench,
+    # resets released and every other input at 0.
     lines = [f"{arguments.top} dut ("]
     connections = []
     for port in top.ports:
@@ -448,7 +448,7 @@ def main():
         if port in ("clk", "pclk"):
             value = "clk"
         elif port in ("scan_en", "test_mode"):
-            value = "1'b1"
+            value = port
         elif port in ("rst_n", "presetn"):
             value = "1'b1"
         elif port == "scan_in":
