@@ -223,7 +223,7 @@ A wide M6 strap would need more spacing than the gap between reserved tracks
 leaves, so the M6 straps are single-track wires, about 72 of each net.
 pdngen finds no via of the kit that fits where a 0.12 um M5 strap crosses a
 0.032 um M6 strap, because the kit's via reaches along M5 beyond the
-crossing. We add the kit's plain M5 to M6 via ourselves after pdngen, two
+crossing. The grid script adds the kit's plain M5 to M6 via after pdngen, two
 cuts per crossing (``m6_vias.tcl``). Because pdngen does not see those vias,
 it trims every M6 strap at its last M7 via. That left the outermost M5 straps,
 the ones over the SRAMs, with no way up, and the write backlog's VSS 170 mV
@@ -638,8 +638,8 @@ partitions' timing views give their internal latency as
 at the slow corner and 139 to 225 ps at the fast one in run 33.
 The builder takes these as the insertion delay of the partition pins and
 drives the pins early, so no setting of ours is needed. Its own skew figure
-counts the partition pins themselves, not the flops behind them, so we do not
-use it. The SRAMs' clock pins hang on the register tree behind the wrapper's
+counts the partition pins themselves, not the flops behind them, so it is not
+used. The SRAMs' clock pins hang on the register tree behind the wrapper's
 clock gates, which are leaves of that tree, so they arrive after the
 registers (a mean of 359.5 against 334.3 ps at the slow corner in run 24).
 

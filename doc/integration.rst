@@ -18,7 +18,7 @@ which builds both levels and the ECO of release 1.1, signs off the partition
 (S12), and then runs the project's checks on the database of S12. The top's
 figures are those of S12. S11 was stopped just after it started and gave no
 figure, so where a figure of the top is the same as release 1.0's in run 31
-(S9) we say so. The hand-off views come from the same build folder. The run
+(S9) the text says so. The hand-off views come from the same build folder. The run
 table and the records are in ``runs/``.
 
 Release 1.1 adds one gate in front of each scan output. Each of the 37
@@ -210,8 +210,8 @@ The GPU's router can use these tracks under the following conditions:
 The block's timing was closed without wires on the reserved tracks, and the
 partition's own M6 signals run on the neighbouring tracks at minimum spacing.
 Chip integration must therefore run crosstalk analysis with the GPU's buses in
-place. No margin for that coupling is held in the block's budgets, and we
-count it as a known weakness of the plan.
+place. No margin for that coupling is held in the block's budgets, and it
+counts as a known weakness of the plan.
 
 Power
 -----
@@ -682,7 +682,7 @@ Read-back of the top's views
 
 ``make handoff-readback`` reads the top's hand-off views back into a
 chip-level timing session, as the chip's flow would, and compares the port
-slacks with flat timing of the same layout. We ran it on the build folder of
+slacks with flat timing of the same layout. It ran on the build folder of
 run 33. Each corner's session loads the kit's cell views, the top's abstract
 and its timing model, wraps the model in a netlist whose ports are the top's
 signal pins, and applies the standalone functional constraints of that
@@ -807,7 +807,7 @@ The causes are the following.
 
 At the input hold and the output setup, causes 1 and 3 add up to about 52 ps
 at the slow corner and 37 ps at the fast one, which covers most of each gap.
-We have not broken down the rest, at most 16 ps on any interface. At the input
+The rest, at most 16 ps on any interface, is not broken down here. At the input
 setup and the output hold the two causes mostly cancel.
 
 For the chip team this means the following:

@@ -85,7 +85,7 @@ and to ``ord_*`` have equal latency, so a request accepted in the cycle of a
 retirement never arrives ahead of its broadcast. A change that lengthens the
 broadcast path or shortens the request path must keep the rule. The model
 holds it as ``BROADCAST_FIRST``, and turning it off gives a trace of this kind
-(8,300 to 9,900 states in our runs, because the count at the first error
+(8,300 to 9,900 states in the runs recorded here, because the count at the first error
 differs from run to run on 4 threads).
 
 Pipeline model
