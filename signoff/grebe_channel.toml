@@ -2,6 +2,11 @@
 include = "signoff/grebe_channel.limits.toml"
 design = "designs/grebe_channel.json"
 
+# Time-outs at three times the default. The timing audit of the slow functional session runs on one
+# thread and took just under the default 60 minutes on the partition in run 33 and over it in run 34,
+# so the check failed there as not run. The longer time-out changes no bar.
+patience = 3
+
 [files]
 synth = "build/grebe_channel/synth/grebe_channel.v"
 def = "build/grebe_channel/layout/results/6_final.def"
