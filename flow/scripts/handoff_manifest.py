@@ -84,16 +84,28 @@ with open(check_log) as handle:
     check_lines = [line.rstrip() for line in handle if re.match(r"^(FIGURE|INFO rule c in|PASS|FAIL)", line)]
 digests = {row[2]: row[4] for row in rows if row[0].endswith(".gds")}
 verdicts = []
+# The configuration that judged the GDS handed over: the level's own, or one that judged a later layout of
+# it, such as the ECO's. Every report under build/signoff is read, and the one whose inputs hold this GDS
+# with its checksum is taken; without one, the level's own report is named with "no".
+reports = {}
+signoff_dir = os.path.join("build", "signoff")
+for name in sorted(os.listdir(signoff_dir)) if os.path.isdir(signoff_dir) else []:
+    try:
+        with open(os.path.join(signoff_dir, name, "report.json")) as handle:
+            reports[name] = json.load(handle)
+    except (OSError, ValueError):
+        continue
 for level in sorted({row[1] for row in rows}, key=lambda name: name != "grebe_channel"):
     gds_source = next(row[2] for row in rows if row[1] == level and row[0].endswith(".gds"))
-    try:
-        with open(os.path.join("build", "signoff", level, "report.json")) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError):
-        verdicts.append(f"   * - {level}\n     - no sign-off report\n     - no")
+    judged = [name for name, report in reports.items()
+              if report.get("inputs", {}).get(gds_source) == digests[gds_source]
+              and gds_source.startswith(os.path.join("build", name, ""))]
+    name = judged[0] if judged else level
+    if name not in reports:
+        verdicts.append(f"   * - {level}\n     - {name}\n     - no sign-off report\n     - no")
         continue
-    same = report.get("inputs", {}).get(gds_source) == digests[gds_source]
-    verdicts.append(f"   * - {level}\n     - {report.get('verdict', 'none')}\n     - {'yes' if same else 'no'}")
+    verdicts.append(f"   * - {level}\n     - {name}\n     - {reports[name].get('verdict', 'none')}\n"
+                    f"     - {'yes' if judged else 'no'}")
 
 # README
 descriptions = {
@@ -217,13 +229,14 @@ pin and obstruction shapes that come within half a wire and one spacing of it.
 Sign-off
 --------
 
-The last sign-off report of each level, and whether it was run on the GDS
-handed over here:
+The sign-off report of the configuration that judged each level's GDS, and
+whether it was run on the GDS handed over here:
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - configuration
      - verdict
      - same GDS
 {chr(10).join(verdicts)}
