@@ -18,8 +18,14 @@ which builds both levels and the ECO of release 1.1, signs off the partition
 (S12), and then runs the project's checks on the database of S12. The top's
 figures are those of S12. S11 was stopped just after it started and gave no
 figure, so where a figure of the top is the same as release 1.0's in run 31
-(S9) the text says so. The hand-off views come from the same build folder. The run
-table and the records are in ``runs/``.
+(S9) the text says so. Run 34 did the same on a clean checkout of dba4018
+with the release bars and ran the released top's sign-off too (S13 partition,
+S14 released top, S15 ECO). Every figure of it that this document quotes
+equals run 33's, the netlists being byte for byte the same, but none of its
+three sign-offs passed: the partition's timing audit ran past its time-out,
+and the two tops failed only on the partition's report. The hand-off views
+and the read-back below come from run 34's build folder. The run table and
+the records are in ``runs/``.
 
 Release 1.1 adds one gate in front of each scan output. Each of the 37
 ``scan_out`` ports now passes through an AND gate with ``scan_en`` ahead of its
@@ -195,7 +201,7 @@ reserved tracks at either level (run 33, on the databases of S10 and S12).
 The top's abstract, which ``make handoff`` writes, leaves the same tracks open
 over the whole partition row. ``make handoff`` checks both abstracts for
 obstructions and pins on the reserved tracks over every copy of the partition,
-and stops if it finds one. On the views of run 33 it found all 996 reserved
+and stops if it finds one. On the views of runs 33 and 34 it found all 996 reserved
 tracks free in both abstracts.
 
 The GPU's router can use these tracks under the following conditions:
@@ -418,16 +424,17 @@ bits 35 to 32            4 in the top          clk     1,697 or 1,698
 bit 36                   1 in the top          pclk    52
 =======================  ====================  ======  ==========================
 
-The chains hold 45,166 scan flops (run 33). Only the six first stages of
+The chains hold 45,166 scan flops (runs 33 and 34). Only the six first stages of
 synchronizers are on no chain, as the plan leaves them out. The second stages
 of the three reset synchronizers have an asynchronous clear, which no scan
 flop of the kit has, so each keeps its flop behind a scan mux. A load of the
 longest chain takes 16.98 us at 10 ns. The scan shift simulation runs without
-delays and in two states. In run 33 the partition's eight chains shifted their
-pattern without a mismatch. Its run on the top's 37 chains, on the netlist of
-release 1.1, was stopped while it was being compiled and gave no result, so
-the last pass of the top's chains is that of the run 30 layout of release 1.0.
-The ECO leaves the chains as they were and adds a gate after each of them.
+delays and in two states. In run 34 the partition's eight chains and the
+top's 37, on the ECO's netlist of release 1.1, shifted their pattern without a
+mismatch. The test sets ``test_mode`` with the clocks stopped and changes
+``scan_en`` just after a rising edge, and asserts the test inputs' rule at
+every change (0 misses in both runs). The ECO leaves the chains as they were
+and adds a gate after each of them.
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
 10 ns. ``test_mode`` holds the synchronized resets inactive, which leaves
@@ -668,14 +675,18 @@ its vias apart. The 11 SRAMs are
 empty cells in both GDS files, because the kit's register file has no
 layout, and the chip must supply their layout.
 
-This is release 1.1, at commit 50d89a0. Run 33, built from a clean checkout
-of that commit, ended in SIGNOFF PASS at the partition (S10) and at the top
-of release 1.1 (S12), with every check run. It ran with the sign-off
-command's usual bars, not with the release bars of run 31. S11, the sign-off
-of release 1.0's top, was stopped just after it started and gave no verdict,
-and of the project's checks the top's scan shift simulation was stopped too,
-so ``make signoff`` ended with a failure. The other ten checks passed. The
-hand-off views come from the build folder of run 33.
+Release 1.1 is not yet declared. Run 33, from a clean checkout of 50d89a0,
+ended in SIGNOFF PASS at the partition (S10) and at the top of release 1.1
+(S12) with the usual bars, but the released top's sign-off (S11) and the top's
+scan shift were stopped there. Run 34, from a clean checkout of dba4018 with
+the release bars, ran all three sign-offs to their end and ended in SIGNOFF
+FAIL at each: the partition (S13) because the sign-off command's timing audit
+of its slow functional session ran past the time-out, so four timing checks
+did not run, and the released top (S14) and the ECO (S15), whose every other
+check passed, because their ``levels`` check reads the partition's report.
+All 11 of the project's checks on the ECO's database passed. The hand-off views
+come from the build folder of run 34, at commit dba4018. A release is declared
+only after a ``make signoff`` in which all three pass.
 
 Read-back of the top's views
 ----------------------------
@@ -683,7 +694,7 @@ Read-back of the top's views
 ``make handoff-readback`` reads the top's hand-off views back into a
 chip-level timing session, as the chip's flow would, and compares the port
 slacks with flat timing of the same layout. It ran on the build folder of
-run 33. Each corner's session loads the kit's cell views, the top's abstract
+run 34. Each corner's session loads the kit's cell views, the top's abstract
 and its timing model, wraps the model in a netlist whose ports are the top's
 signal pins, and applies the standalone functional constraints of that
 corner.
@@ -715,7 +726,7 @@ that the read-back shows more margin than flat timing. Over both corners, 1,585
 port checks differ by more than 10 ps (762 at the slow corner and 823 at the
 fast one). The causes below the table account for them.
 
-.. list-table:: Read-back minus flat port slack, functional mode (ps, run 33)
+.. list-table:: Read-back minus flat port slack, functional mode (ps, runs 33 and 34)
    :header-rows: 1
 
    * - ports

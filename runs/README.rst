@@ -381,37 +381,6 @@ this folder.
      - 0
      - 0
      - 5,337 at sign-off
-
-From run 03 on, routed slack is read on extracted parasitics and hold at the
-fast corner, in the functional mode, in a session of its own. From run 14 on,
-the partition's routed slack is read one corner a session with the committed
-constraints of each mode, as sign-off reads them, on the flow's extraction.
-Runs 12 and 13 stopped at global routing, so their slack is the estimate
-there. The router's lines of runs 12 to 16 are in
-``tools/logs/partition_runs.txt``.
-
-``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level, as ``signoff run --record`` wrote them (S6 and S7); sign-off compares
-later runs with it.
-
-Records
--------
-
-- ``01-partition-placement.rst``
-- ``02-partition-first-route.rst``
-- ``03-sram-pins-and-tree-repair.rst``
-- ``04-routability-placement.rst``
-- ``05-clock-layers-and-straps.rst``
-- ``06-hold-margins-and-slvt.rst``
-- ``07-channel-rtl-in-ci.rst``
-- ``08-ci-both-levels.rst``
-- ``09-routed-hold-repair.rst`` (runs 09 to 11)
-- ``12-scan-order-by-clock-gate.rst`` (runs 12 and 13)
-- ``14-grid-vias-and-sram-straps.rst`` (runs 14 and 15)
-- ``16-finished-partition.rst`` (runs 16 to 19)
-- ``20-top-route.rst`` (runs 20 to 26)
-- ``27-first-whole-signoff.rst`` (runs 27 and 28, sign-off runs S1 to S4)
-- ``29-closure-of-both-levels.rst`` (runs 29 and 30, sign-off runs S5 to S7)
    * - 32
      - 7a3971c to 7dee08f, on a build of release 1.0 rebuilt in the working folder
      - grebe (ECO)
@@ -442,3 +411,70 @@ Records
      - 0
      - 0
      - 5,340 at sign-off
+   * - 34
+     - dba4018, clean checkout and empty build folder, release bars
+     - grebe_channel
+     - GDS, views, whole sign-off S13: SIGNOFF FAIL (timing audit past its time-out; four checks and record not run)
+     - +30.2 at sign-off
+     - 0
+     - +7.0 fast at sign-off
+     - 0
+     - 0
+     - 11,110 at sign-off
+   * - 34
+     - dba4018, clean checkout and empty build folder, release bars
+     - grebe
+     - GDS, whole sign-off S14: SIGNOFF FAIL on levels only
+     - +79.4 at sign-off
+     - 0
+     - +9.9 fast at sign-off
+     - 0
+     - 0
+     - 5,337 at sign-off
+   * - 34
+     - dba4018, clean checkout and empty build folder, release bars
+     - grebe (ECO)
+     - ECO, whole sign-off S15: SIGNOFF FAIL on levels only
+     - +79.4 at sign-off
+     - 0
+     - +9.9 fast at sign-off
+     - 0
+     - 0
+     - 5,340 at sign-off
+
+
+From run 03 on, routed slack is read on extracted parasitics and hold at the
+fast corner, in the functional mode, in a session of its own. From run 14 on,
+the partition's routed slack is read one corner a session with the committed
+constraints of each mode, as sign-off reads them, on the flow's extraction.
+Runs 12 and 13 stopped at global routing, so their slack is the estimate
+there. The router's lines of runs 12 to 16 are in
+``tools/logs/partition_runs.txt``.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level, as ``signoff run --record`` wrote them (S6 and S7, the partition's rows
+written again unchanged in S10, the ECO's rows in S12); sign-off compares
+later runs with it.
+
+Records
+-------
+
+- ``01-partition-placement.rst``
+- ``02-partition-first-route.rst``
+- ``03-sram-pins-and-tree-repair.rst``
+- ``04-routability-placement.rst``
+- ``05-clock-layers-and-straps.rst``
+- ``06-hold-margins-and-slvt.rst``
+- ``07-channel-rtl-in-ci.rst``
+- ``08-ci-both-levels.rst``
+- ``09-routed-hold-repair.rst`` (runs 09 to 11)
+- ``12-scan-order-by-clock-gate.rst`` (runs 12 and 13)
+- ``14-grid-vias-and-sram-straps.rst`` (runs 14 and 15)
+- ``16-finished-partition.rst`` (runs 16 to 19)
+- ``20-top-route.rst`` (runs 20 to 26)
+- ``27-first-whole-signoff.rst`` (runs 27 and 28, sign-off runs S1 to S4)
+- ``29-closure-of-both-levels.rst`` (runs 29 and 30, sign-off runs S5 to S7)
+- ``31-release.rst`` (run 31, sign-off runs S8 and S9)
+- ``32-scan-output-gating-eco.rst``
+- ``33-release-1.1-run.rst`` (sign-off runs S10 to S12)
+- ``34-release-1.1-second-run.rst`` (sign-off runs S13 to S15)
