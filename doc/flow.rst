@@ -890,5 +890,8 @@ passed its whole sign-off again (S10) with every figure of run 31, and the
 ECO passed its own (S12): 37 gates added, no start cell moved, 96 nets routed
 again, 0 router violations, setup +79.4 ps and hold +9.9 ps as in the
 released top, and the same drops. The released top's sign-off was stopped at
-its start in that run for time, so the three configurations have not yet
-passed in one run (``runs/33-release-1.1-run.rst``).
+its start in that run for time (``runs/33-release-1.1-run.rst``). Run 35,
+with the release bars on a clean checkout of 9c0fbd9, passed all three in one
+run, the partition (S16), the released top (S17) and the ECO (S18), with the
+same figures and the same netlists, and release 1.1 is declared from it
+(``runs/35-release-1.1-signoff.rst``).

@@ -20,12 +20,15 @@ figures are those of S12. S11 was stopped just after it started and gave no
 figure, so where a figure of the top is the same as release 1.0's in run 31
 (S9) the text says so. Run 34 did the same on a clean checkout of dba4018
 with the release bars and ran the released top's sign-off too (S13 partition,
-S14 released top, S15 ECO). Every figure of it that this document quotes
-equals run 33's, the netlists being byte for byte the same, but none of its
-three sign-offs passed: the partition's timing audit ran past its time-out,
-and the two tops failed only on the partition's report. The hand-off views
-and the read-back below come from run 34's build folder. The run table and
-the records are in ``runs/``.
+S14 released top, S15 ECO), but none of its three sign-offs passed: the
+partition's timing audit ran past its time-out, and the two tops failed only
+on the partition's report. Run 35, on a clean checkout of 9c0fbd9 with the
+release bars, is the release run of 1.1: SIGNOFF PASS at the partition (S16),
+the released top (S17) and the ECO (S18), and all 11 project checks passed.
+Every figure of runs 34 and 35 that this document quotes equals run 33's,
+the netlists being byte for byte the same. The hand-off views and the
+read-back below come from run 35's build folder. The run table and the
+records are in ``runs/``.
 
 Release 1.1 adds one gate in front of each scan output. Each of the 37
 ``scan_out`` ports now passes through an AND gate with ``scan_en`` ahead of its
@@ -429,7 +432,7 @@ synchronizers are on no chain, as the plan leaves them out. The second stages
 of the three reset synchronizers have an asynchronous clear, which no scan
 flop of the kit has, so each keeps its flop behind a scan mux. A load of the
 longest chain takes 16.98 us at 10 ns. The scan shift simulation runs without
-delays and in two states. In run 34 the partition's eight chains and the
+delays and in two states. In runs 34 and 35 the partition's eight chains and the
 top's 37, on the ECO's netlist of release 1.1, shifted their pattern without a
 mismatch. The test sets ``test_mode`` with the clocks stopped and changes
 ``scan_en`` just after a rising edge, and asserts the test inputs' rule at
@@ -675,18 +678,15 @@ its vias apart. The 11 SRAMs are
 empty cells in both GDS files, because the kit's register file has no
 layout, and the chip must supply their layout.
 
-Release 1.1 is not yet declared. Run 33, from a clean checkout of 50d89a0,
-ended in SIGNOFF PASS at the partition (S10) and at the top of release 1.1
-(S12) with the usual bars, but the released top's sign-off (S11) and the top's
-scan shift were stopped there. Run 34, from a clean checkout of dba4018 with
-the release bars, ran all three sign-offs to their end and ended in SIGNOFF
-FAIL at each: the partition (S13) because the sign-off command's timing audit
-of its slow functional session ran past the time-out, so four timing checks
-did not run, and the released top (S14) and the ECO (S15), whose every other
-check passed, because their ``levels`` check reads the partition's report.
-All 11 of the project's checks on the ECO's database passed. The hand-off views
-come from the build folder of run 34, at commit dba4018. A release is declared
-only after a ``make signoff`` in which all three pass.
+Release 1.1 is signed off at commit 9c0fbd9. Run 35, ``make signoff`` with
+the release bars on a clean checkout of that commit, ended in SIGNOFF PASS at
+the partition (S16), at the released top of 1.0 built again (S17) and at the
+top of release 1.1 (S18), and all 11 of the project's checks on the ECO's
+database passed. The hand-off views come from the build folder of run 35, at
+commit 9c0fbd9. The earlier runs of 1.1 did not sign it off: run 33 stopped
+the released top's sign-off (S11), and in run 34 the partition's timing
+audit ran past its time-out (S13), so that all three configurations failed
+there.
 
 Read-back of the top's views
 ----------------------------
@@ -694,7 +694,7 @@ Read-back of the top's views
 ``make handoff-readback`` reads the top's hand-off views back into a
 chip-level timing session, as the chip's flow would, and compares the port
 slacks with flat timing of the same layout. It ran on the build folder of
-run 34. Each corner's session loads the kit's cell views, the top's abstract
+run 35, as on those of runs 33 and 34, with the same figures. Each corner's session loads the kit's cell views, the top's abstract
 and its timing model, wraps the model in a netlist whose ports are the top's
 signal pins, and applies the standalone functional constraints of that
 corner.

@@ -441,6 +441,36 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 35
+     - 9c0fbd9, clean checkout and empty build folder, release bars (release 1.1)
+     - grebe_channel
+     - GDS, views, whole sign-off S16: SIGNOFF PASS
+     - +30.2 at sign-off
+     - 0
+     - +7.0 fast at sign-off
+     - 0
+     - 0
+     - 11,110 at sign-off
+   * - 35
+     - 9c0fbd9, clean checkout and empty build folder, release bars (release 1.1)
+     - grebe
+     - GDS, whole sign-off S17: SIGNOFF PASS
+     - +79.4 at sign-off
+     - 0
+     - +9.9 fast at sign-off
+     - 0
+     - 0
+     - 5,337 at sign-off
+   * - 35
+     - 9c0fbd9, clean checkout and empty build folder, release bars (release 1.1)
+     - grebe (ECO)
+     - ECO, whole sign-off S18: SIGNOFF PASS; ``make checks`` 11 of 11
+     - +79.4 at sign-off
+     - 0
+     - +9.9 fast at sign-off
+     - 0
+     - 0
+     - 5,340 at sign-off
 
 
 From run 03 on, routed slack is read on extracted parasitics and hold at the
@@ -478,3 +508,4 @@ Records
 - ``32-scan-output-gating-eco.rst``
 - ``33-release-1.1-run.rst`` (sign-off runs S10 to S12)
 - ``34-release-1.1-second-run.rst`` (sign-off runs S13 to S15)
+- ``35-release-1.1-signoff.rst`` (sign-off runs S16 to S18, release 1.1)
