@@ -119,4 +119,7 @@ Not run or not passed
 ---------------------
 
 - ``lock`` inside the release run (not applicable there, above).
-- ``make ci`` was not run beside the sign-off, for memory.
+- ``make ci`` was not run beside the sign-off, for memory. It ran after the
+  hand-off on a clean checkout of b50afb1 (this record's commit) with an
+  empty HOME: 29 of 29 steps passed in 3,598 s, over the 30-minute aim (step
+  times in the README's open items).
