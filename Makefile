@@ -27,11 +27,12 @@ all: place
 stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new.$$$$ && \
     if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
-json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1)))
 
 # Level settings
 # The flow reads the functional constraints with the test inputs' budgets added (SDC_TEST), which no sign-off
-# mode takes, because both modes hold scan_en and test_mode constant.
+# mode takes, because both modes hold scan_en and test_mode constant. A level's top module, design file and
+# constraints folder default to its own name and the checkout's folders.
 SDC_grebe_channel := constraints/grebe_channel.sdc
 SDC_TEST_grebe_channel := constraints/grebe_channel_test_inputs.sdc
 RESETS_grebe_channel := rst_n
@@ -43,6 +44,24 @@ SDC_TEST_grebe := constraints/grebe_test_inputs.sdc
 RESETS_grebe := rst_n presetn
 BLACKBOXES_grebe := grebe_channel
 CLOCKS_grebe := clk pclk
+
+# Release 1.2's partition, from the sources of release 1.1 with the power patches applied to a copy (flow/power.mk)
+POWER_SOURCE := build/grebe_power/src
+TOP_grebe_channel_power := grebe_channel
+DESIGN_grebe_channel_power := build/grebe_power/grebe_channel.json
+SDC_DIR_grebe_channel_power := $(POWER_SOURCE)/constraints
+SDC_grebe_channel_power := $(POWER_SOURCE)/constraints/grebe_channel.sdc
+SDC_TEST_grebe_channel_power := $(POWER_SOURCE)/constraints/grebe_channel_test_inputs.sdc
+RESETS_grebe_channel_power := rst_n
+BLACKBOXES_grebe_channel_power :=
+CLOCKS_grebe_channel_power := clk
+FLOORPLAN_INPUTS_grebe_channel_power := flow/grebe_channel_power/pins.tcl
+LAYOUT_LEVELS := $(LEVELS) grebe_channel_power
+
+$(foreach level,$(LAYOUT_LEVELS),\
+    $(eval TOP_$(level) ?= $(level))\
+    $(eval DESIGN_$(level) ?= designs/$(level).json)\
+    $(eval SDC_DIR_$(level) ?= constraints))
 
 # Manufacturability rules, generated from the kit's LEF
 RULES := build/rules/manufacturing_rules.tcl
@@ -95,27 +114,29 @@ define level_rules
 RESULTS_$(1) := build/$(1)/layout/results
 
 # Synthesis
-build/$(1)/stamps/synth.sha: FORCE
-	@$$(call stamp,designs/$(1).json $$(call json_files,$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_THREADS) $$(RESETS_$(1)) $$(BLACKBOXES_$(1)))
+SYNTH_NETLIST_$(1) := build/$(1)/synth/$$(TOP_$(1)).v
 
-build/$(1)/synth/$(1).v: build/$(1)/stamps/synth.sha
+build/$(1)/stamps/synth.sha: FORCE $$(DESIGN_$(1))
+	@$$(call stamp,$$(DESIGN_$(1)) $$(call json_files,$(1)) $$(SDC_$(1)) $$(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_THREADS) $$(RESETS_$(1)) $$(BLACKBOXES_$(1)))
+
+$$(SYNTH_NETLIST_$(1)): build/$(1)/stamps/synth.sha
 	@echo "synthesis of $(1)"
 	rm -rf build/$(1)/synth/stages
-	$$(call synthesize,$(1),build/$(1)/synth,$$(SDC_$(1)),$$(RESETS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)))
+	$$(call synthesize,$$(TOP_$(1)),build/$(1)/synth,$$(SDC_$(1)),$$(RESETS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)))
 	@cat build/$(1)/synth/cells.rpt
 
 .PHONY: synth-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $$(SYNTH_NETLIST_$(1))
 synth: synth-$(1)
 
 # Floorplan, from the synthesized netlist
-build/$(1)/stamps/floorplan.sha: FORCE build/$(1)/synth/$(1).v $$(RULES)
-	@$$(call stamp,build/$(1)/synth/$(1).v $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS) $$(FLOORPLAN_INPUTS_$(1)))
+build/$(1)/stamps/floorplan.sha: FORCE $$(SYNTH_NETLIST_$(1)) $$(RULES)
+	@$$(call stamp,$$(SYNTH_NETLIST_$(1)) $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS) $$(FLOORPLAN_INPUTS_$(1)))
 
 $$(RESULTS_$(1))/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
 	@echo "floorplan of $(1)"
 	mkdir -p $$(RESULTS_$(1)) build/$(1)/layout/logs
-	cp build/$(1)/synth/$(1).v $$(RESULTS_$(1))/1_2_yosys.v
+	cp $$(SYNTH_NETLIST_$(1)) $$(RESULTS_$(1))/1_2_yosys.v
 	cat $$(SDC_$(1)) $$(SDC_TEST_$(1)) > $$(RESULTS_$(1))/1_2_yosys.sdc
 	$$(call flow,$(1)) do-1_synth do-floorplan > build/$(1)/layout/logs/floorplan.log 2>&1 || \
 	    { tail -30 build/$(1)/layout/logs/floorplan.log; exit 1; }
@@ -188,9 +209,9 @@ early: early-$(1)
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_STAGE ?= 6_final
 .PHONY: equiv-$(1)
-equiv-$(1): $$(RESULTS_$(1))/$$(EQUIV_STAGE).v build/$(1)/synth/$(1).v
+equiv-$(1): $$(RESULTS_$(1))/$$(EQUIV_STAGE).v $$(SYNTH_NETLIST_$(1))
 	@echo "equivalence of $(1): $$<"
-	$$(call equivalence,$(1),$$<,build/$(1)/equiv,$$(CLOCKS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)),build/$(1)/synth/stages)
+	$$(call equivalence,$$(TOP_$(1)),$$<,build/$(1)/equiv,$$(CLOCKS_$(1)),$$(BLACKBOXES_$(1)),$$(call json_files,$(1)),build/$(1)/synth/stages)
 equiv: equiv-$(1)
 
 # Whole sign-off of the level, on its finished layout
@@ -200,27 +221,32 @@ signoff-$(1): $$(RESULTS_$(1))/6_final.gds
 	signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$(1).log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views for the top
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view gets the slow corner's clock-to-output.
-CHANNEL_VIEW_FILES := $(RESULTS_grebe_channel)/grebe_channel.lef $(foreach corner,$(VIEW_CORNERS),$(RESULTS_grebe_channel)/grebe_channel_$(corner).lib)
+define partition_views
+VIEW_FILES_$(1) := $$(RESULTS_$(1))/grebe_channel.lef $$(foreach corner,$$(VIEW_CORNERS),$$(RESULTS_$(1))/grebe_channel_$$(corner).lib)
 
-build/grebe_channel/stamps/views.sha: FORCE $(RESULTS_grebe_channel)/$(CHANNEL_ABSTRACT_SOURCE).odb $(RULES)
-	@$(call stamp,$(RESULTS_grebe_channel)/$(CHANNEL_ABSTRACT_SOURCE).odb flow/grebe_channel/config.mk $(FLOW_SCRIPTS),$(CHANNEL_ABSTRACT_SOURCE) $(VIEW_CORNERS))
+build/$(1)/stamps/views.sha: FORCE $$(RESULTS_$(1))/$$(CHANNEL_ABSTRACT_SOURCE).odb $$(RULES)
+	@$$(call stamp,$$(RESULTS_$(1))/$$(CHANNEL_ABSTRACT_SOURCE).odb flow/$(1)/config.mk $$(FLOW_SCRIPTS),$$(CHANNEL_ABSTRACT_SOURCE) $$(VIEW_CORNERS))
 
-$(CHANNEL_VIEW_FILES) &: build/grebe_channel/stamps/views.sha
-	@echo "views of grebe_channel from $(CHANNEL_ABSTRACT_SOURCE)"
-	for corner in $(VIEW_CORNERS); do \
-	    $(call flow,grebe_channel) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner \
-	        > build/grebe_channel/layout/logs/views_$$corner.log 2>&1 || \
-	        { tail -30 build/grebe_channel/layout/logs/views_$$corner.log; exit 1; }; \
+$$(VIEW_FILES_$(1)) &: build/$(1)/stamps/views.sha
+	@echo "views of $(1) from $$(CHANNEL_ABSTRACT_SOURCE)"
+	for corner in $$(VIEW_CORNERS); do \
+	    $$(call flow,$(1)) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	        ABSTRACT_SOURCE=$$(CHANNEL_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$$$corner \
+	        > build/$(1)/layout/logs/views_$$$$corner.log 2>&1 || \
+	        { tail -30 build/$(1)/layout/logs/views_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: views-grebe_channel
-views-grebe_channel: $(CHANNEL_VIEW_FILES)
+.PHONY: views-$(1)
+views-$(1): $$(VIEW_FILES_$(1))
+endef
+
+$(foreach level,grebe_channel grebe_channel_power,$(eval $(call partition_views,$(level))))
+CHANNEL_VIEW_FILES := $(VIEW_FILES_grebe_channel)
 
 FLOORPLAN_INPUTS_grebe := $(CHANNEL_VIEW_FILES)
 
@@ -233,25 +259,26 @@ FINISH_CHECK_grebe = klayout -zz -r flow/scripts/check_merged_gds.py -rd merged=
 build/grebe/stamps/floorplan.sha: $(CHANNEL_VIEW_FILES)
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_DB_grebe_channel ?= $(RESULTS_grebe_channel)/3_place.odb
+FLOORPLAN_DB_grebe ?= $(RESULTS_grebe)/3_place.odb
+
 .PHONY: check-floorplan
-check-floorplan: $(foreach level,$(LEVELS),$(RESULTS_$(level))/3_place.odb)
+check-floorplan: $(foreach level,$(LEVELS),$(FLOORPLAN_DB_$(level)))
 	@status=0; \
-	for level in $(LEVELS); do \
-	    CHECK_LEVEL=$$level CHECK_CONFIG=flow/$$level/config.mk CHECK_DB=build/$$level/layout/results/3_place.odb \
-	        $(OPENROAD_EXE) -exit flow/scripts/check_floorplan.tcl || status=1; \
-	done; \
+	$(foreach level,$(LEVELS),CHECK_LEVEL=$(level) CHECK_CONFIG=flow/$(level)/config.mk CHECK_DB=$(FLOORPLAN_DB_$(level)) \
+	    $(OPENROAD_EXE) -exit flow/scripts/check_floorplan.tcl || status=1;) \
 	exit $$status
 
 # Slow-corner setup report of a saved stage, in the functional mode
 # Usage: make timing-LEVEL [TIMING_SOURCE=3_place]
 TIMING_SOURCE ?= 3_place
-.PHONY: $(foreach level,$(LEVELS),timing-$(level))
-$(foreach level,$(LEVELS),timing-$(level)): timing-%:
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),timing-$(level))
+$(foreach level,$(LAYOUT_LEVELS),timing-$(level)): timing-%:
 	$(call flow,$*) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(TIMING_SOURCE) \
-	    TIMING_SOURCE=$(TIMING_SOURCE) TIMING_MODE_SDC=constraints/$*_func.sdc \
+	    TIMING_SOURCE=$(TIMING_SOURCE) TIMING_MODE_SDC=$(SDC_DIR_$*)/$(TOP_$*)_func.sdc \
 	    > build/$*/layout/logs/timing_$(TIMING_SOURCE).log 2>&1 || \
 	    { tail -30 build/$*/layout/logs/timing_$(TIMING_SOURCE).log; exit 1; }
-	@head -12 build/$*/layout/reports/$(TIMING_SOURCE)_timing_slow_$*_func.txt
+	@head -12 build/$*/layout/reports/$(TIMING_SOURCE)_timing_slow_$(TOP_$*)_func.txt
 
 # Top timing of a saved stage at both corners in both modes, and the core clock's arrival across the
 # hierarchy, each in a session with one corner loaded
@@ -280,20 +307,20 @@ corners-grebe:
 # fast corner in both modes, each mode read as sign-off reads it
 # The check is seen to fail on run 02's report of 742 violations (runs/02-partition-first-route.rst),
 # and on a report with one unrouted net (tests/README.rst).
-ROUTE_MODE_SDCS_func = constraints/$(1).sdc constraints/$(1)_func.sdc
-ROUTE_MODE_SDCS_shift = constraints/$(1)_shift.sdc
+ROUTE_MODE_SDCS_func = $(SDC_DIR_$(1))/$(TOP_$(1)).sdc $(SDC_DIR_$(1))/$(TOP_$(1))_func.sdc
+ROUTE_MODE_SDCS_shift = $(SDC_DIR_$(1))/$(TOP_$(1))_shift.sdc
 
-.PHONY: $(foreach level,$(LEVELS),check-route-$(level))
-$(foreach level,$(LEVELS),check-route-$(level)): check-route-%: build/%/layout/results/5_route.odb
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),check-route-$(level))
+$(foreach level,$(LAYOUT_LEVELS),check-route-$(level)): check-route-%: build/%/layout/results/5_route.odb
 	$(MAKE) --no-print-directory timing-$* TIMING_SOURCE=5_route
 	for mode in func shift; do \
 	    sdcs="$(call ROUTE_MODE_SDCS_func,$*)"; test $$mode = func || sdcs="$(call ROUTE_MODE_SDCS_shift,$*)"; \
 	    $(call flow,$*) run RUN_SCRIPT=flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_5_route_fast_$$mode \
-	        TIMING_SOURCE=5_route TIMING_CORNER=fast "TIMING_SDC_FILES=$$sdcs" TIMING_MODE_SDC=constraints/$*_$$mode.sdc \
+	        TIMING_SOURCE=5_route TIMING_CORNER=fast "TIMING_SDC_FILES=$$sdcs" TIMING_MODE_SDC=$(SDC_DIR_$*)/$(TOP_$*)_$$mode.sdc \
 	        > build/$*/layout/logs/timing_5_route_fast_$$mode.log 2>&1 || \
 	        { tail -30 build/$*/layout/logs/timing_5_route_fast_$$mode.log; exit 1; }; \
 	done
-	python3 flow/scripts/check_route.py $* build/$*/layout/reports
+	python3 flow/scripts/check_route.py $(TOP_$*) build/$*/layout/reports
 
 # Models and bench
 model:
@@ -302,11 +329,12 @@ model:
 bench:
 	tests/run_bench.sh
 
-# Whole sign-off at every level, partition first, then the released top, the ECO of release 1.1 on it,
-# and the project's own checks on the ECO's database
-# The top is laid out against the views of the finished partition. Each part runs even after one fails.
-SIGNOFF_TARGETS := signoff-grebe_channel signoff-grebe signoff-grebe_eco checks-grebe_eco
-SIGNOFF_LOGS := build/signoff/grebe_channel.log build/signoff/grebe.log build/signoff/grebe_eco.log
+# Whole sign-off of the head release, 1.2: the partition of release 1.2, then the top of release 1.1 with it,
+# and the project's own checks on release 1.2
+# Release 1.2 needs release 1.1's routed top, which is built from release 1.0's partition and top, and the
+# released partition's routed DEF for its frozen pins. Each part runs even after one fails.
+SIGNOFF_TARGETS := signoff-grebe_channel_power signoff-grebe_power checks-grebe_power
+SIGNOFF_LOGS := build/signoff/grebe_channel_power.log build/signoff/grebe_power.log
 signoff:
 	@mkdir -p build/signoff; status=0; \
 	for target in $(SIGNOFF_TARGETS); do \
@@ -316,57 +344,65 @@ signoff:
 	test $$(cat $(SIGNOFF_LOGS) | grep -c "^SIGNOFF PASS") -eq $(words $(SIGNOFF_LOGS)) || status=1; \
 	exit $$status
 
-# Release 1.0 alone: both levels and the checks on the released top, as that release was signed off
+# Release 1.1 alone: the partition, the released top, the ECO on it and the checks on the ECO's database,
+# as release 1.1 was signed off in run 35
+.PHONY: signoff-1.1
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff SIGNOFF_TARGETS="signoff-grebe_channel signoff-grebe signoff-grebe_eco checks-grebe_eco" \
+	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log build/signoff/grebe_eco.log"
+
+# Release 1.0 alone: both levels and the checks on the released top, as that release was signed off in run 31
 .PHONY: signoff-1.0
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff SIGNOFF_TARGETS="signoff-grebe_channel signoff-grebe checks" \
 	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log"
 
 # CI
-# Four lanes run side by side: the sign-off command's checks of the sources at each level, those of the
-# ECO after the partition's, the layout of both levels and the ECO at full size through GDS, and the
-# checks of each layout result, which start as soon as the layout lane has made their input. The ECO's
-# patched sources are made first, before any other lane needs them, and no more than two sign-off lanes
-# run at once, to hold the memory that their mutant proofs take (up to 4.5 GB each). The top's scan shift
-# runs on the ECO's netlist, whose chains are release 1.0's with the gates added. Every step of a lane runs
-# even after one fails, and the closing line counts the steps of all lanes. Coverage runs from the RTL
-# freeze on (README.rst).
+# CI runs the head release, 1.2. Five lanes run side by side: the sign-off command's checks of the sources
+# of the partition and of the top, the layout of release 1.1's top from its partition of release 1.0 through
+# the GDS merged with release 1.2's partition, the layout of release 1.2's partition through its views, and
+# the checks of each layout result, which start as soon as a layout lane has made their input. The patched
+# sources are made before any lane starts. The top's scan shift runs on release 1.1's netlist of the top with
+# release 1.2's partition netlist. Every step of a lane runs even after one fails, and the closing line
+# counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_PARTITION_STEPS := \
-    "$(MAKE) --no-print-directory eco-source" \
-    "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel" \
-    "signoff run signoff/grebe_eco.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_eco"
+    "signoff run signoff/grebe_channel_power.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel_power"
 CI_TOP_STEPS := \
-    "signoff run signoff/grebe.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe"
+    "signoff run signoff/grebe_power.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_power"
+CI_WAIT_LAYOUT = .ci/wait_step build/ci/layout.log
+CI_WAIT_POWER = .ci/wait_step build/ci/power.log
 CI_LAYOUT_STEPS := \
-    "$(MAKE) --no-print-directory place-grebe_channel" \
-    "$(MAKE) --no-print-directory check-route-grebe_channel" \
     "$(MAKE) --no-print-directory finish-grebe_channel" \
     "$(MAKE) --no-print-directory place-grebe" \
-    "$(MAKE) --no-print-directory check-floorplan" \
-    "$(MAKE) --no-print-directory check-route-grebe" \
     "$(MAKE) --no-print-directory finish-grebe" \
     "$(MAKE) --no-print-directory check-route-grebe_eco" \
     "$(MAKE) --no-print-directory finish-grebe_eco" \
-    "$(MAKE) --no-print-directory equiv-grebe_eco" \
-    "$(MAKE) --no-print-directory equiv-grebe" \
-    "$(MAKE) --no-print-directory check-rules-grebe" \
-    "$(MAKE) --no-print-directory check-slvt-grebe" \
-    "$(MAKE) --no-print-directory check-four-state"
-CI_WAIT = .ci/wait_step build/ci/layout.log
+    "$(CI_WAIT_POWER) views-grebe_channel_power" \
+    "$(MAKE) --no-print-directory finish-grebe_power" \
+    "$(MAKE) --no-print-directory power-check-scan-shift-grebe"
+CI_POWER_STEPS := \
+    "$(MAKE) --no-print-directory place-grebe_channel_power" \
+    "$(MAKE) --no-print-directory check-route-grebe_channel_power" \
+    "$(MAKE) --no-print-directory finish-grebe_channel_power" \
+    "$(MAKE) --no-print-directory views-grebe_channel_power" \
+    "$(MAKE) --no-print-directory equiv-grebe_channel_power" \
+    "$(MAKE) --no-print-directory power-check-scan-shift-grebe_channel" \
+    "$(MAKE) --no-print-directory power-check-slvt-grebe_channel" \
+    "$(MAKE) --no-print-directory power-check-rules-grebe_channel"
 CI_CHECK_STEPS := \
-    "$(CI_WAIT) place-grebe_channel" \
-    "$(MAKE) --no-print-directory early-grebe_channel" \
-    "$(CI_WAIT) finish-grebe_channel" \
-    "$(MAKE) --no-print-directory equiv-grebe_channel" \
-    "$(MAKE) --no-print-directory check-slvt-grebe_channel" \
-    "$(MAKE) --no-print-directory check-scan-shift-grebe_channel" \
-    "$(CI_WAIT) place-grebe" \
-    "$(MAKE) --no-print-directory check-rules-grebe_channel" \
-    "$(MAKE) --no-print-directory early-grebe" \
-    "$(CI_WAIT) finish-grebe_eco" \
-    "$(MAKE) --no-print-directory check-scan-shift-grebe_eco"
-CI_LANES := partition top layout check
+    "$(MAKE) --no-print-directory power-check-four-state" \
+    "$(CI_WAIT_POWER) place-grebe_channel_power" \
+    "$(MAKE) --no-print-directory early-grebe_channel_power" \
+    "$(CI_WAIT_LAYOUT) place-grebe" \
+    "$(MAKE) --no-print-directory power-check-floorplan" \
+    "$(CI_WAIT_POWER) views-grebe_channel_power" \
+    "$(MAKE) --no-print-directory early-grebe_power" \
+    "$(CI_WAIT_LAYOUT) finish-grebe_power" \
+    "$(MAKE) --no-print-directory equiv-grebe_power" \
+    "$(MAKE) --no-print-directory power-check-slvt-grebe" \
+    "$(MAKE) --no-print-directory power-check-rules-grebe"
+CI_LANES := partition top layout power check
 
 # $(call ci_lane,STEPS,LOG) runs the steps in order and ends the log with its count.
 ci_lane = passed=0; failed=0; \
@@ -382,12 +418,14 @@ ci_lane = passed=0; failed=0; \
 .PHONY: ci
 ci:
 	@mkdir -p build/ci && rm -f build/ci/*.log
+	@$(MAKE) --no-print-directory power-source > build/ci/source.log 2>&1 || { cat build/ci/source.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_PARTITION_STEPS),build/ci/partition.log) ) & partition_lane=$$!; \
 	( $(call ci_lane,$(CI_TOP_STEPS),build/ci/top.log) ) & top_lane=$$!; \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS),build/ci/layout.log) ) & layout_lane=$$!; \
+	( $(call ci_lane,$(CI_POWER_STEPS),build/ci/power.log) ) & power_lane=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS),build/ci/check.log) ) & check_lane=$$!; \
-	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$check_lane; \
+	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$power_lane; wait $$check_lane; \
 	logs="$(foreach lane,$(CI_LANES),build/ci/$(lane).log)"; \
 	for log in $$logs; do echo "==== $$log"; cat $$log; done; \
 	echo "==== steps"; grep -h "^== [a-zA-Z]* in " $$logs; \
@@ -451,8 +489,6 @@ check-skew: $(CHECK_DIR)/flat_timing/slow_func.log $(CHECK_DIR)/flat_timing/fast
 	python3 flow/checks/flat_summary.py skew $(SKEW_LIMIT_PS) $^
 
 # Utilization of the partition and channels between partitions, from the floorplan check
-FLOORPLAN_DB_grebe_channel ?= $(RESULTS_grebe_channel)/3_place.odb
-FLOORPLAN_DB_grebe ?= $(RESULTS_grebe)/3_place.odb
 
 # $(call floorplan_item,LEVEL,ITEM) runs the floorplan check and judges only the item's line.
 floorplan_item = mkdir -p $(CHECK_DIR)/floorplan && \
@@ -528,5 +564,6 @@ checks:
 	test $$failed -eq 0
 
 include flow/eco.mk
+include flow/power.mk
 include flow/handoff.mk
 include flow/images.mk

@@ -5,7 +5,8 @@
 
 ECO_DIR := build/grebe_eco
 ECO_SOURCE := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/10-scan-output-gating-rtl.patch eco/20-scan-output-gating-testbench.patch \
+    eco/30-scan-output-gating-constraints.patch
 ECO_SOURCE_FOLDERS := rtl tb constraints designs
 ECO_DESIGN := $(ECO_DIR)/grebe.json
 RESULTS_grebe_eco := $(ECO_DIR)/layout/results
