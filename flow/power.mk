@@ -6,7 +6,7 @@
 POWER_DIR := build/grebe_power
 POWER_PATCHES := $(ECO_PATCHES) eco/40-retired-table-clock-gates.patch eco/41-window-count-clock-gates.patch \
     eco/42-age-matrix-block-clock-gates.patch eco/43-timer-clock-gates.patch eco/44-config-capture-clock-gate.patch \
-    eco/45-partition-design-file.patch
+    eco/45-partition-design-file.patch eco/46-top-checks-after-scan-shift.patch
 POWER_DESIGN := $(POWER_DIR)/grebe.json
 RESULTS_grebe_power := $(POWER_DIR)/layout/results
 SDC_grebe_power := $(POWER_SOURCE)/constraints/grebe.sdc
