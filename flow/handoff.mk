@@ -4,13 +4,13 @@
 
 HANDOFF := build/handoff
 
-# Release 1.1 hands over the partition of both releases and the top after the ECO, whose sign-off
-# configuration gives its modes.
-HANDOFF_RESULTS_grebe_channel := $(RESULTS_grebe_channel)
-HANDOFF_RESULTS_grebe := $(RESULTS_grebe_eco)
-HANDOFF_CONFIG_grebe_channel := grebe_channel
-HANDOFF_CONFIG_grebe := grebe_eco
-HANDOFF_FINISH_STAMP := $(ECO_DIR)/stamps/finish.sha
+# Release 1.2 hands over its partition and the top of release 1.1 merged with it, whose sign-off
+# configurations give their modes.
+HANDOFF_RESULTS_grebe_channel := $(RESULTS_grebe_channel_power)
+HANDOFF_RESULTS_grebe := $(RESULTS_grebe_power)
+HANDOFF_CONFIG_grebe_channel := grebe_channel_power
+HANDOFF_CONFIG_grebe := grebe_power
+HANDOFF_FINISH_STAMP := $(POWER_DIR)/stamps/layout.sha
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SOURCE := 6_final
 HANDOFF_THREADS := 4
@@ -148,7 +148,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 # abstract. The tracks are counted from the partition's own grid and each copy's place in the top.
 ABSTRACT_LEF_grebe_channel ?= $(HANDOFF)/grebe_channel/grebe_channel.lef
 ABSTRACT_LEF_grebe ?= $(HANDOFF)/grebe/grebe.lef
-ABSTRACT_DEF_grebe_channel ?= $(RESULTS_grebe_channel)/$(HANDOFF_SOURCE).def
+ABSTRACT_DEF_grebe_channel ?= $(HANDOFF_RESULTS_grebe_channel)/$(HANDOFF_SOURCE).def
 ABSTRACT_DEF_grebe ?= $(HANDOFF_RESULTS_grebe)/$(HANDOFF_SOURCE).def
 ABSTRACT_TECH_LEF := $(firstword $(RULE_LEFS))
 
@@ -180,20 +180,33 @@ $(HANDOFF_WORK)/stamps/abstracts.sha: $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_
 # differs from it.
 HANDOFF_FILES = $(foreach item,$(HANDOFF_ITEMS),$(lastword $(subst |, ,$(item))))
 
-# The two levels are handed over together only when the top was laid out against exactly these partition
-# views and finished with this partition GDS, as the top's floorplan and finishing stamps record them.
+# The two levels are handed over together only when the top was finished with exactly this partition GDS
+# and these partition views, as its finishing stamp records them. The top's own layout was made against
+# release 1.0's partition views: the abstract must be that one, byte for byte, and how each timing view
+# compares with release 1.0's is written into the hand-off README.
 HANDOFF_PARTITION_VIEWS := grebe_channel.lef $(foreach corner,$(VIEW_CORNERS),grebe_channel_$(corner).lib)
+HANDOFF_VIEW_NOTES := $(HANDOFF)/checks/views.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 	@partition=$$(sha256sum < $(HANDOFF)/grebe_channel/grebe_channel.gds | cut -d ' ' -f 1); \
-	grep -q "^$$partition  $(RESULTS_grebe_channel)/$(HANDOFF_SOURCE).gds$$" $(HANDOFF_FINISH_STAMP) || \
+	grep -q "^$$partition  $(HANDOFF_RESULTS_grebe_channel)/$(HANDOFF_SOURCE).gds$$" $(HANDOFF_FINISH_STAMP) || \
 	    { echo "FAIL handoff: the top was not finished with the partition's present GDS"; exit 1; }
-	@for view in $(HANDOFF_PARTITION_VIEWS); do \
+	@rm -f $(HANDOFF_VIEW_NOTES).new; \
+	for view in $(HANDOFF_PARTITION_VIEWS); do \
 	    sum=$$(sha256sum < $(HANDOFF)/grebe_channel/$$view | cut -d ' ' -f 1); \
-	    grep -q "^$$sum  $(RESULTS_grebe_channel)/$$view$$" build/grebe/stamps/floorplan.sha || \
-	        { echo "FAIL handoff: the top was not laid out against the handed-over $$view"; exit 1; }; \
-	done
+	    grep -q "^$$sum  $(HANDOFF_RESULTS_grebe_channel)/$$view$$" $(HANDOFF_FINISH_STAMP) || \
+	        { echo "FAIL handoff: the top was not finished with the handed-over $$view"; exit 1; }; \
+	    laid=$$(grep " $(RESULTS_grebe_channel)/$$view$$" build/grebe/stamps/floorplan.sha | cut -c 1-64); \
+	    if [ "$$sum" = "$$laid" ]; then \
+	        echo "$$view: the same as release 1.0's, which the top was laid out against (SHA-256 $$sum)"; \
+	    elif [ $$view = grebe_channel.lef ]; then \
+	        echo "FAIL handoff: the abstract differs from release 1.0's, which the top was laid out against"; exit 1; \
+	    else \
+	        echo "$$view: new in this release (SHA-256 $$sum); the top was laid out against release 1.0's (SHA-256 $$laid)"; \
+	    fi >> $(HANDOFF_VIEW_NOTES).new; \
+	done; \
+	mv $(HANDOFF_VIEW_NOTES).new $(HANDOFF_VIEW_NOTES); cat $(HANDOFF_VIEW_NOTES)
 	python3 flow/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/checks/abstracts.log $(foreach item,$(HANDOFF_ITEMS),'$(item)')
 
 # Read-back of the top's views
@@ -201,7 +214,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 # constraints into a wrapper, as a chip's flow would, and its port slacks are compared with flat timing of
 # the same layout. READBACK_CHECK_DIR is the check folder whose flat timing tables are read, by default
 # the one of the ECO's checks. Like the project's checks, this builds none of its inputs.
-READBACK_CHECK_DIR ?= build/checks/grebe_eco
+READBACK_CHECK_DIR ?= build/checks/grebe_power
 READBACK_GAP_PS := 10
 READBACK_LOG := $(HANDOFF)/checks/readback.log
 readback_table = $(HANDOFF)/checks/readback_$(1).tsv
@@ -226,6 +239,6 @@ handoff-readback:
 	    $(foreach corner,$(HANDOFF_CORNERS_grebe),$(corner) $(call readback_table,$(corner)) $(call readback_flat_table,$(corner))) \
 	    >> $(READBACK_LOG).new 2>&1 || status=1; \
 	mv $(READBACK_LOG).new $(READBACK_LOG); \
-	grep -E "^(FIGURE|UNCHECKED|PASS|FAIL|readback)" $(READBACK_LOG) || true; \
+	grep -E "^(FIGURE|UNCHECKED|PASS|OPEN|FAIL|readback)" $(READBACK_LOG) || true; \
 	echo "$$(grep -c "^GAP" $(READBACK_LOG) || true) GAP lines in $(READBACK_LOG)"; \
 	test $$status -eq 0

@@ -187,8 +187,13 @@ def main():
     if failures:
         print("FAIL readback: " + "; ".join(failures))
         return 1
-    # A gap is a finding of the comparison, listed in its GAP lines, and leaves the verdict alone.
-    print(f"PASS readback: {(len(arguments) - 1) // 3} corners compared, {gaps} gaps over {limit:g} ps")
+    # A gap over the bound is an open item, listed in its GAP lines and in signoff/pending, so the
+    # comparison passes only without one. Either way it ran, and the exit code says only that.
+    corners = (len(arguments) - 1) // 3
+    if gaps:
+        print(f"OPEN readback: {corners} corners compared, {gaps} gaps over {limit:g} ps are open items")
+    else:
+        print(f"PASS readback: {corners} corners compared, no gap over {limit:g} ps")
     return 0
 
 
