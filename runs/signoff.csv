@@ -37,6 +37,31 @@ grebe_channel,setup_slack_ns,0.030181
 grebe_channel,synth_cells,64372
 grebe_channel,timed_endpoints,38992
 grebe_channel,wire_length_um,737756
+grebe_channel_power,bench_channel_issue_pct,80.59
+grebe_channel_power,bench_cycles,27269
+grebe_channel_power,bench_idle_latency_max,8
+grebe_channel_power,bench_scan_out_gating_cycles,27265
+grebe_channel_power,bench_scan_out_gating_misses,0
+grebe_channel_power,bench_scan_out_gating_pclk_cycles,2421
+grebe_channel_power,bench_scan_out_low_after_shift,8
+grebe_channel_power,bench_scan_out_ones_in_shift,0
+grebe_channel_power,bench_scan_reset_lines_done,8
+grebe_channel_power,bench_scan_shift_cycles,300
+grebe_channel_power,bench_starvation_read_latency_max,1295
+grebe_channel_power,bench_window_end_ns,22774.1
+grebe_channel_power,bench_window_start_ns,3797.5
+grebe_channel_power,cell_area_um2,11079.6
+grebe_channel_power,core_area_um2,17860.5
+grebe_channel_power,die_area_um2,18271.1
+grebe_channel_power,excepted_endpoints,0
+grebe_channel_power,exceptions,4
+grebe_channel_power,hold_slack_ns,0.002287
+grebe_channel_power,period_ns,0.8889
+grebe_channel_power,power_mw,16.3406
+grebe_channel_power,setup_slack_ns,0.012083
+grebe_channel_power,synth_cells,63881
+grebe_channel_power,timed_endpoints,39616
+grebe_channel_power,wire_length_um,733366
 grebe_eco,bench_channel_issue_pct,80.59
 grebe_eco,bench_cycles,27269
 grebe_eco,bench_idle_latency_max,8
