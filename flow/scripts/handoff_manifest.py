@@ -107,6 +107,14 @@ for level in sorted({row[1] for row in rows}, key=lambda name: name != "grebe_ch
     verdicts.append(f"   * - {level}\n     - {name}\n     - {reports[name].get('verdict', 'none')}\n"
                     f"     - {'yes' if judged else 'no'}")
 
+# Partition views against those that the top was laid out with, one line each
+notes_path = os.path.join(handoff, "checks", "views.txt")
+if not os.path.isfile(notes_path):
+    print(f"FAIL handoff: missing {notes_path}")
+    sys.exit(1)
+with open(notes_path) as handle:
+    view_notes = "\n".join(f"- {line.strip()}" for line in handle if line.strip())
+
 # README
 descriptions = {
     ".gds": "layout",
@@ -163,8 +171,10 @@ commit ``{commit}``.
 The top's GDS is the merged layout, with the four copies of the partition in it,
 so it stands alone. The top's abstract and timing models let the GPU place the
 controller as one block. The partition's abstract and timing models were
-written again from its final database and are the same, byte for byte, as the
-views that the top was laid out against.
+written again from its final database. Each of them, against the view that
+the top's own layout was made with:
+
+{view_notes}
 
 {chr(10).join(tables)}
 Timing models
