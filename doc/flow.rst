@@ -870,6 +870,83 @@ logic, except for the gates, the scan ports' logic and the port buffers whose
 input the gates now drive. Its own goals are that no start cell moves and that
 no more than 37 cells are added, and it records the nets routed again.
 
+Release 1.2: power in the partition
+-----------------------------------
+
+Release 1.2 lowers the partition's power on the sustained workload without
+touching its clock, function or abstract, so that the top of release 1.1 and
+its floorplan stay as they are. The breakdown of release 1.1's partition
+(``flow/power/power_breakdown.py`` on sign-off's per-instance power) showed
+where it went: 3,725 of the 9,581 flops ran on the free clock and drew
+5.20 mW of the 5.77 mW of all flops, although most of them change value in
+well under one cycle in a hundred. The fixes therefore gate clocks, at the
+registers that hold their value in most cycles, and change no logic that a
+register sees. Each gate is an instance of ``grebe_clock_gate`` with its test
+enable on ``scan_en``, and each enable is exactly the condition under which
+the registers behind it can change, so that the registers load the same
+values in the same cycles as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - enable
+   * - retired-sequence table, 128 rows of 6 bits
+     - one a row
+     - a broadcast slot names the row, or reset
+   * - window entry's beat count and starvation age (10 bits an entry)
+     - one an entry
+     - insertion, a column grant to the entry, or an age tick below 255
+   * - age matrix, 2,016 pair bits
+     - one for each pair of 8-entry blocks (36, in place of one)
+     - either block takes an entry
+   * - bank, bank group and channel timers, tFAW timers, recent-column counts
+     - one a timer or count (84)
+     - a load, a count that is not zero, or reset
+   * - configuration captures (162 bits)
+     - one
+     - an input that differs from its copy, or reset
+
+The patches stand in ``eco/`` as 40 to 44, with 45 adding the scan-output
+monitor to the partition's design file, since release 1.1's bench uses it.
+``make power-source`` applies release 1.1's patches and these to a copy under
+``build/grebe_power/src``, as ``make eco-source`` does for release 1.1 alone.
+The partition is then laid out again as the level ``grebe_channel_power``
+(``flow/grebe_channel_power/config.mk``), with every setting of the released
+partition but one: its pins. The released abstract stands four times in the
+top, so every pin stays where release 1.0 put it. The pins are placed at the
+floorplan from ``flow/grebe_channel_power/pins.tcl``, which
+``flow/power/released_pins.py`` wrote from the released partition's routed
+DEF, and the pin placer then finds nothing to place. A first layout that kept
+the released pin script moved 372 of the 399 signal pins, because that script leaves the order
+within each span to the pin placer (run 36).
+
+The top of release 1.2 is release 1.1's top. ``make finish-grebe_power``
+copies the ECO's finished database, DEF and netlist and writes the GDS again
+with the new partition's merged in, and its sign-off configuration
+``signoff/grebe_power.toml`` keeps everything of the top in its ``[frozen]``
+table and counts the four partitions at release 1.2's power. Both 1.2
+configurations take the settings that every release shares from
+``signoff/grebe_channel.settings.toml`` and ``signoff/grebe.settings.toml``.
+
+.. image:: images/grebe_channel_power_routed.png
+   :alt: release 1.2's routed partition, drawn as release 1.1's, beside the same piece of its M6 tracks
+
+Release 1.2's routed partition of run 36 is drawn as release 1.1's above
+(``make images-power``), and ``images/grebe_power_routed.png`` shows the top
+with it. The new gates are spread among the registers that they clock and do
+not show at this scale.
+
+The bench of release 1.1 ends ``reset_core`` with a scan shift and a reset of
+both domains, and its own checkers stand down in between. In the partition's
+gate-level runs the top is RTL and the partitions are netlists whose chains
+the shift scrambles, and the top's RTL assertions fired on the scrambled
+reports. ``eco/46`` has those assertions wait for the next reset once
+``scan_en`` has been high, as they already wait for the first reset. It
+touches only code that synthesis does not read, and the top synthesizes to
+the same netlist, byte for byte.
+
 Status
 ------
 

@@ -30,6 +30,13 @@ the netlists being byte for byte the same. The hand-off views and the
 read-back below come from run 35's build folder. The run table and the
 records are in ``runs/``.
 
+Release 1.2 changes the inside of the partition only, to lower its power,
+and keeps the top of release 1.1 as it is. Its figures come from run 36,
+which ran in the working tree and is not a release run: the partition's
+sign-off S19 and the top's S20 with four copies of the new partition. Release
+1.2 is not signed off, so the hand-off of record is still release 1.1's. What
+the chip's flow must reload for release 1.2 is listed under Hand-off views.
+
 Release 1.1 adds one gate in front of each scan output. Each of the 37
 ``scan_out`` ports now passes through an AND gate with ``scan_en`` ahead of its
 port buffer, so that ``scan_out`` reads 0 while ``scan_en`` is low. The gates
@@ -264,7 +271,11 @@ of which SRAMs, with estimates    7.38              16.30             45.81
 ================================  ================  ================  ===============
 
 Twelve instances therefore draw about 1.32 W, of which 396 mW is the SRAM
-estimate. Glitch power is left out, because the activity comes from a
+estimate.
+
+In release 1.2 one partition draws 16.34 mW on the same workload (S19):
+internal 6.20, switching 3.58, leakage 0.56 and the SRAM estimates 6.00 mW,
+of which the clock network is 2.92 mW. The block draws 97.20 mW with four of them (S20), and twelve instances about 1.17 W. Glitch power is left out, because the activity comes from a
 simulation without cell delays.
 
 The static drop limit is 3% per rail inside the block, shared as 1% inside
@@ -313,6 +324,16 @@ clk      ``grebe``           447.2       319.1       246.4       S12
 pclk     ``grebe``           77.5        54.3        41.8        S12
 clk      ``grebe_channel``   317.5       222.5       169.3       S10
 =======  ==================  ==========  ==========  ==========  ======
+
+In release 1.2 the partition's registers sit later on its tree, because each
+new clock gate adds a stage: 356.3 ps at the slow corner, 256.5 ps typical and
+199.6 ps at the fast corner (S19), 38.8, 34.0 and 30.3 ps more than above.
+The chip's tree must allow for that in the partition's new timing views, and
+the top's own views are to be written again from release 1.2's top.
+Flat timing of release 1.2 puts the skew across the partition boundary at
+55.8 ps at the slow corner and 43.8 ps at the fast one, within the 120 ps,
+but six paths from the top's scan inputs into the partitions miss hold by up
+to 2.4 ps at the fast corner, which release 1.2 still has to mend.
 
 The partition's timing views give its internal latency as clock tree path arcs
 on ``clk``, 266 to 386 ps at the slow corner and 139 to 225 ps at the fast one
@@ -687,6 +708,17 @@ commit 9c0fbd9. The earlier runs of 1.1 did not sign it off: run 33 stopped
 the released top's sign-off (S11), and in run 34 the partition's timing
 audit ran past its time-out (S13), so that all three configurations failed
 there.
+
+``make handoff`` now builds release 1.2's views: the partition's from its new
+database and the top's from the copy of release 1.1's top merged with it. It
+checks that the partition's abstract is release 1.0's, byte for byte, and
+writes into the hand-off README how each partition timing view compares with
+the one that the top was laid out against. For release 1.2 the chip's flow
+must reload the partition's GDS, netlist, Liberty and SPEF, the top's merged
+GDS and its timing models, since the partition's insertion delay changed. The
+partition's LEF, the top's LEF, netlist, pins and floorplan are unchanged.
+``make handoff`` was not run on release 1.2 in run 36, so no manifest of it
+exists yet.
 
 Read-back of the top's views
 ----------------------------

@@ -391,6 +391,26 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 36
+     - e1c44bc, working tree (release 1.2)
+     - grebe_channel (release 1.2)
+     - GDS, views, whole sign-off S19: SIGNOFF FAIL on one gate-level run (listed); power 16.34 mW
+     - +12.1 at sign-off (+3.1 in the flow)
+     - 0
+     - +2.3 fast at sign-off
+     - 19 after global routing
+     - 0
+     - 11,080 at sign-off
+   * - 36
+     - e1c44bc, working tree (release 1.2)
+     - grebe (release 1.1's top with release 1.2's partition)
+     - GDS merged again, whole sign-off S20: SIGNOFF FAIL on hold (6 endpoints), frozen, levels and goals (listed); block power 97.20 mW
+     - +79.4 at sign-off
+     - 0
+     - -2.3 fast at sign-off, 6 endpoints
+     - 0 (release 1.1's routes)
+     - 0
+     - 5,340 (release 1.1's cells)
    * - 33
      - 50d89a0, clean checkout and empty build folder
      - grebe_channel
@@ -509,3 +529,4 @@ Records
 - ``33-release-1.1-run.rst`` (sign-off runs S10 to S12)
 - ``34-release-1.1-second-run.rst`` (sign-off runs S13 to S15)
 - ``35-release-1.1-signoff.rst`` (sign-off runs S16 to S18, release 1.1)
+- ``36-partition-power.rst`` (sign-off runs S19 and S20, release 1.2, with ``36-partition-power-tables.rst``)

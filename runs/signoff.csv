@@ -89,3 +89,29 @@ grebe_eco,setup_slack_ns,0.079433
 grebe_eco,synth_cells,32617
 grebe_eco,timed_endpoints,30865
 grebe_eco,wire_length_um,373360
+grebe_power,bench_channel_issue_pct,80.59
+grebe_power,bench_cycles,27269
+grebe_power,bench_idle_latency_max,8
+grebe_power,bench_scan_out_gating_cycles,27265
+grebe_power,bench_scan_out_gating_misses,0
+grebe_power,bench_scan_out_gating_pclk_cycles,2421
+grebe_power,bench_scan_out_low_after_shift,8
+grebe_power,bench_scan_out_ones_in_shift,0
+grebe_power,bench_scan_reset_lines_done,8
+grebe_power,bench_scan_shift_cycles,300
+grebe_power,bench_starvation_read_latency_max,1295
+grebe_power,bench_window_end_ns,22774.1
+grebe_power,bench_window_start_ns,3797.5
+grebe_power,cell_area_um2,5340.45
+grebe_power,core_area_um2,105305
+grebe_power,die_area_um2,106468
+grebe_power,excepted_endpoints,1048
+grebe_power,exceptions,18
+grebe_power,hold_slack_ns,-0.002315
+grebe_power,max_delays_ns,10.8889
+grebe_power,period_ns,0.8889
+grebe_power,power_mw,97.2005
+grebe_power,setup_slack_ns,0.079433
+grebe_power,synth_cells,32617
+grebe_power,timed_endpoints,30865
+grebe_power,wire_length_um,373360
