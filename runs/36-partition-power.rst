@@ -37,7 +37,7 @@ write backlog                       0.021       0.030      0.000          0.014 
 intake                              0.118       0.220      0.020          0.081         0.439
 completion                          0.078       0.155      0.032          0.128         0.393
 configuration                       0.103       0.215      0.008          0.001         0.327
-PHY stage, refresh, write mode      0.077       0.136      0.018          0.098         0.326
+PHY, refresh and write mode         0.077       0.136      0.018          0.098         0.326
 ports and partition top             0.004       0.007      0.000          0.064         0.074
 SRAM estimate (2 x 3 mW)                                                         6.000  6.000
 total                               3.059       5.424      0.344          3.315  7.378  19.521
