@@ -81,7 +81,7 @@ retired-sequence rows                   128  about 0.006       1.35
 window beat and age                      64  about 0.08        1.15
 age matrix by 8-entry blocks             36  about 0.05        0.48
 timers and recent-column counts          84  about 0.4         0.50
-configuration captures                    1  0 in the workload 0.31
+configuration captures                    1  0 in workload      0.31
 ====================================  =====  ================  ===========
 
 Together about 3.8 mW, which would leave about 15.7 mW. The other causes that
