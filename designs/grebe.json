@@ -68,6 +68,7 @@
       "tb/grebe_data_model.sv",
       "tb/grebe_latency_monitor.sv",
       "tb/grebe_x_monitor.sv",
+      "tb/grebe_scan_monitor.sv",
       "tb/grebe_tb.sv"
     ],
     "inc": [],

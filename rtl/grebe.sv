@@ -406,6 +406,7 @@ module grebe
   grebe_ordering u_read_ordering (
     .clk(clk),
     .rst_n(read_ordering_reset_n),
+    .scan_en(scan_en),
     .head_bucket(read_head_bucket),
     .head_select(read_head_select),
     .blocked(read_blocked),
@@ -421,6 +422,7 @@ module grebe
   grebe_ordering u_write_ordering (
     .clk(clk),
     .rst_n(write_ordering_reset_n),
+    .scan_en(scan_en),
     .head_bucket(write_head_bucket),
     .head_select(write_head_select),
     .blocked(write_blocked),
@@ -561,6 +563,7 @@ module grebe
     grebe_dispatch u_dispatch (
       .clk(clk),
       .rst_n(dispatch_reset_n[channel]),
+      .scan_en(scan_en),
       .read_valid(read_valid[channel]),
       .read_request(read_request),
       .write_valid(write_valid[channel]),
@@ -672,8 +675,14 @@ module grebe
                                                        report_valid[channel] ? 2'(channel) : 2'd0};
   end
 
-  // the top's own scan chains are stitched in the layout
-  assign scan_out[36:32] = '0;
+  // Scan outputs
+  // Every scan output reads 0 while scan_en is low, so the chain tails never reach the test pins in
+  // functional use. The chains, the top's own included, are stitched in the layout, so here the tails
+  // of the top's chains are 0 and those of the partitions' chains are their scan outputs.
+  logic [36:0] scan_tail;
+
+  assign scan_tail[36:32] = '0;
+  assign scan_out = scan_tail & {37{scan_en}};
 
   // channel partitions, with the PHY ports straight from their outputs
   grebe_channel u_channel0 (
@@ -750,7 +759,7 @@ module grebe
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_out(scan_tail[7:0])
   );
 
   grebe_channel u_channel1 (
@@ -827,7 +836,7 @@ module grebe
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_out(scan_tail[15:8])
   );
 
   grebe_channel u_channel2 (
@@ -904,7 +913,7 @@ module grebe
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_out(scan_tail[23:16])
   );
 
   grebe_channel u_channel3 (
@@ -981,7 +990,7 @@ module grebe
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_out(scan_tail[31:24])
   );
 
 endmodule

@@ -52,6 +52,7 @@ BENCH=(
     tb/grebe_data_model.sv
     tb/grebe_latency_monitor.sv
     tb/grebe_x_monitor.sv
+    tb/grebe_scan_monitor.sv
     tb/grebe_tb.sv
 )
 MACROS=(rtl/macro/fakeregfile_128x64.sv)

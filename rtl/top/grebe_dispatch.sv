@@ -11,6 +11,7 @@ module grebe_dispatch
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // demand requests accepted in this cycle: {map, line, id, bucket, sequence}
   input  logic                         read_valid,
@@ -246,6 +247,8 @@ module grebe_dispatch
       reset_cycles <= reset_cycles + 4'd1;
     end
     if (!rst_n && reset_cycles == 4'd7) reset_seen <= 1'b1;
+    // A scan shift scrambles every register of the block, so the checks wait for the next reset.
+    if (scan_en) reset_seen <= 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module grebe_ordering
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   // request in the intake register, its bucket also as a one-hot select
   input  logic [BUCKET_BITS-1:0]                 head_bucket,
@@ -126,6 +127,8 @@ module grebe_ordering
       reset_cycles <= reset_cycles + 4'd1;
     end
     if (!rst_n && reset_cycles == 4'd7) reset_seen <= 1'b1;
+    // A scan shift scrambles every register of the block, so the checks wait for the next reset.
+    if (scan_en) reset_seen <= 1'b0;
   end
 
   // every report retires the oldest outstanding request of its bucket, and the flags agree
