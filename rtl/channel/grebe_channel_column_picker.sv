@@ -91,9 +91,11 @@ module grebe_channel_column_picker #(
     logic masked;
 
     // A bank that a timed-out entry needs for another row takes no new hits,
-    // except those of a started line and of a timed-out entry of the current
-    // direction.
-    assign exempt = entry_started[index]
+    // except those of a started demand line and of a timed-out entry of the
+    // current direction. These are the hits that hold the row in the row
+    // picker, so a blocked bank never gets PRE and a column command in one
+    // cycle. A started prefetch waits for the row to open again.
+    assign exempt = (entry_started[index] && !entry_prefetch[index])
                     || (entry_timed_out[index] && entry_write[index] == write_mode);
     assign hit_ready[index] = entry_valid[index] && entry_eligible[index] && entry_hit[index]
                               && (!blocking[entry_bank[index]] || exempt);

@@ -60,6 +60,15 @@ module grebe_channel_refresh
     endcase
   end
 
+  // A timing register of 0 counts as 1, as in the bank timers.
+  logic [15:0] refi_cycles;
+  logic [8:0]  rfcab_cycles;
+  logic [5:0]  rp_cycles;
+
+  assign refi_cycles = t_refi == '0 ? 16'd1 : t_refi;
+  assign rfcab_cycles = t_rfcab == '0 ? 9'd1 : t_rfcab;
+  assign rp_cycles = t_rp == '0 ? 6'd1 : t_rp;
+
   // interval counter, tREFI times the burst length
   logic [15:0] interval_count;
   logic [2:0]  interval_index;
@@ -73,11 +82,11 @@ module grebe_channel_refresh
 
   always_ff @(posedge clk) begin
     if (!rst_n || !refresh_enable) begin
-      interval_count <= t_refi - 16'd1;
+      interval_count <= refi_cycles - 16'd1;
       interval_index <= '0;
     end else if (interval_running) begin
       if (interval_count == '0) begin
-        interval_count <= t_refi - 16'd1;
+        interval_count <= refi_cycles - 16'd1;
         interval_index <= interval_done ? 3'd0 : interval_index + 3'd1;
       end else begin
         interval_count <= interval_count - 16'd1;
@@ -119,7 +128,7 @@ module grebe_channel_refresh
       STATE_IDLE: begin
         if (enable && recovery) begin
           state_next = STATE_RECOVERY_WAIT;
-          wait_count_next = 10'(t_rfcab) + 10'(t_rp) - 10'd1;
+          wait_count_next = 10'(rfcab_cycles) + 10'(rp_cycles) - 10'd1;
         end else if (enable && (refresh_due || precharge_due)) begin
           state_next = STATE_DRAIN;
         end
@@ -129,7 +138,7 @@ module grebe_channel_refresh
         if (issue) begin
           refreshes_left_next = 4'd8;
           state_next = STATE_PRECHARGE_WAIT;
-          wait_count_next = 10'(t_rp) - 10'd1;
+          wait_count_next = 10'(rp_cycles) - 10'd1;
         end
       end
 
@@ -140,7 +149,7 @@ module grebe_channel_refresh
             refreshes_left_next = burst_length;
             refresh_due_next = interval_done;
             state_next = STATE_PRECHARGE_WAIT;
-            wait_count_next = 10'(t_rp) - 10'd1;
+            wait_count_next = 10'(rp_cycles) - 10'd1;
           end else begin
             state_next = STATE_IDLE;
           end
@@ -151,7 +160,7 @@ module grebe_channel_refresh
         if (issue) begin
           refreshes_left_next = refreshes_left - 4'd1;
           state_next = STATE_REFRESH_WAIT;
-          wait_count_next = 10'(t_rfcab) - 10'd1;
+          wait_count_next = 10'(rfcab_cycles) - 10'd1;
         end else if (state == STATE_REFRESH_WAIT && refreshes_left == '0
                      && wait_count <= 10'd1) begin
           // release the hold so that an ACT can be granted exactly tRFCab
