@@ -340,6 +340,7 @@ module grebe
   logic                         read_bucket_full_or_filling;
   logic                         read_head_retiring;
   logic                         read_head_valid;
+  logic                         read_head_map;
   logic [LINE_BITS-1:0]         read_head_line;
   logic [ID_BITS-1:0]           read_head_id;
   logic [BUCKET_BITS-1:0]       read_head_bucket;
@@ -350,6 +351,7 @@ module grebe
   logic                         write_bucket_full_or_filling;
   logic                         write_head_retiring;
   logic                         write_head_valid;
+  logic                         write_head_map;
   logic [LINE_BITS-1:0]         write_head_line;
   logic [ID_BITS-1:0]           write_head_id;
   logic [BUCKET_BITS-1:0]       write_head_bucket;
@@ -373,10 +375,12 @@ module grebe
     .axi_ready(s_axi_arready),
     .axi_addr(s_axi_araddr),
     .axi_id(s_axi_arid),
+    .map_select(working_map),
     .accept_enable(read_accept),
     .bucket_full_or_filling(read_bucket_full_or_filling),
     .head_retiring(read_head_retiring),
     .head_valid(read_head_valid),
+    .head_map(read_head_map),
     .head_line(read_head_line),
     .head_id(read_head_id),
     .head_bucket(read_head_bucket),
@@ -391,10 +395,12 @@ module grebe
     .axi_ready(s_axi_awready),
     .axi_addr(s_axi_awaddr),
     .axi_id(s_axi_awid),
+    .map_select(working_map),
     .accept_enable(write_accept),
     .bucket_full_or_filling(write_bucket_full_or_filling),
     .head_retiring(write_head_retiring),
     .head_valid(write_head_valid),
+    .head_map(write_head_map),
     .head_line(write_head_line),
     .head_id(write_head_id),
     .head_bucket(write_head_bucket),
@@ -442,8 +448,8 @@ module grebe
   logic [REQUEST_BITS-1:0] read_request;
   logic [REQUEST_BITS-1:0] write_request;
 
-  assign read_request = {working_map, read_head_line[LINE_BITS-1:2], read_head_id, read_head_bucket, read_sequence};
-  assign write_request = {working_map, write_head_line[LINE_BITS-1:2], write_head_id, write_head_bucket, write_sequence};
+  assign read_request = {read_head_map, read_head_line[LINE_BITS-1:2], read_head_id, read_head_bucket, read_sequence};
+  assign write_request = {write_head_map, write_head_line[LINE_BITS-1:2], write_head_id, write_head_bucket, write_sequence};
 
   // stream table and prefetch queue
   logic                 way_read_enable;

@@ -3,7 +3,9 @@
 // the cycle in which it sees the synchronized request and raises its acknowledge, and the
 // access ends in the pclk cycle in which the synchronized acknowledge is seen. Both sides start
 // from request and acknowledge low, so a reset of either side can neither repeat nor invent an
-// access. While the core is in reset the APB side ends every access at once with an error.
+// access. A core reset raises a flag that stays up until the APB side has seen it, so the APB
+// side sees every core reset however short, and the core side answers without effect every
+// request that reaches it from the start of a core reset until that flag has fallen.
 module grebe_apb_bridge (
   // APB side
   input  logic        pclk,
@@ -35,8 +37,13 @@ module grebe_apb_bridge (
   logic        request_sync;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        core_running_sync;
+  logic        reset_flag;
+  logic        reset_flag_sync;
+  logic        reset_seen;
+  logic        reset_seen_sync;
+  logic        core_blocked;
   logic        armed;
+  logic        refuse_request;
   logic        take;
   logic        answered;
   logic        refused;
@@ -61,18 +68,36 @@ module grebe_apb_bridge (
     .data_out(acknowledge_sync)
   );
 
-  grebe_sync u_core_running_sync (
+  grebe_sync u_reset_flag_sync (
     .clk(pclk),
-    .data_in(core_reset_n),
-    .data_out(core_running_sync)
+    .data_in(reset_flag),
+    .data_out(reset_flag_sync)
+  );
+
+  grebe_sync u_reset_seen_sync (
+    .clk(clk),
+    .data_in(reset_seen),
+    .data_out(reset_seen_sync)
   );
 
   // APB side
   // An access is taken from its setup phase once the previous acknowledge has fallen. While
-  // the core is in reset none is taken, and the access phase ends in its first cycle.
-  assign take = !request && apb_psel && !acknowledge_sync && core_running_sync;
+  // the core's reset flag or its return is up none is taken, and the access phase ends in its
+  // first cycle. The return falls a pclk cycle after the flag, so the core side has armed again
+  // before the next request reaches it.
+  assign core_blocked = reset_flag_sync || reset_seen;
+  assign take = !request && apb_psel && !acknowledge_sync && !core_blocked;
   assign answered = request && acknowledge_sync;
-  assign refused = apb_psel && apb_penable && !core_running_sync;
+  assign refused = apb_psel && apb_penable && core_blocked;
+
+  // the flag seen, returned to the core side
+  always_ff @(posedge pclk) begin
+    if (!apb_reset_n) begin
+      reset_seen <= 1'b0;
+    end else begin
+      reset_seen <= reset_flag_sync;
+    end
+  end
 
   // An access refused while its request is up has ended, but the request stays up until
   // the core side answers it, because dropping it early would leave an acknowledge in flight
@@ -107,22 +132,32 @@ module grebe_apb_bridge (
   assign apb_prdata = (apb_reset_n && answered && !discard_answer && !refused) ? response_rdata : 32'd0;
 
   // core side
-  // After its own reset the core side waits to see the request low, because the APB side
-  // may still hold the request of an access that has already been performed.
+  // The reset flag rises with the core reset and falls once the APB side has seen it, so a
+  // request raised before the APB side knew of the reset reaches the core side while the flag
+  // is up. Such a request is answered with an error and no effect. The core side arms again
+  // only when the flag and its return have fallen and the request line is low.
   always_ff @(posedge clk) begin
     if (!config_reset_n) begin
+      reset_flag <= 1'b0;
       armed <= 1'b0;
       acknowledge <= 1'b0;
       response_rdata <= '0;
       response_error <= 1'b0;
     end else begin
-      if (!request_sync) begin
+      if (!core_reset_n) begin
+        reset_flag <= 1'b1;
+      end else if (reset_seen_sync) begin
+        reset_flag <= 1'b0;
+      end
+      if (!core_reset_n || reset_flag || reset_seen_sync) begin
+        armed <= 1'b0;
+      end else if (!request_sync) begin
         armed <= 1'b1;
       end
-      if (access_valid) begin
+      if (access_valid || refuse_request) begin
         acknowledge <= 1'b1;
-        response_rdata <= access_rdata;
-        response_error <= access_error;
+        response_rdata <= access_valid ? access_rdata : 32'd0;
+        response_error <= access_valid ? access_error : 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
@@ -131,6 +166,7 @@ module grebe_apb_bridge (
 
   // held data qualified by the synchronized request
   assign access_valid = request_sync && armed && !acknowledge;
+  assign refuse_request = request_sync && !armed && !acknowledge;
   assign access_write = hold_write;
   assign access_word = hold_word;
   assign access_wdata = hold_wdata;

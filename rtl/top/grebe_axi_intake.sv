@@ -3,7 +3,8 @@
 // empty then, or its request will leave. The incoming ID is only captured, so after a
 // handshake ready stays high only if no bucket of this direction is full or being filled,
 // which lets the new request leave whatever its bucket. A request that would be its
-// bucket's 64th outstanding therefore waits in the intake register with ready low.
+// bucket's 64th outstanding therefore waits in the intake register with ready low. The address
+// map in force at the handshake is captured with the request, which keeps it while it waits.
 module grebe_axi_intake
   import grebe_pkg::*;
 (
@@ -15,6 +16,7 @@ module grebe_axi_intake
   output logic                   axi_ready,
   input  logic [39:0]            axi_addr,
   input  logic [ID_BITS-1:0]     axi_id,
+  input  logic                   map_select,
 
   // scheduler enabled, channels recovered and every queue of this direction has room
   input  logic                   accept_enable,
@@ -25,6 +27,7 @@ module grebe_axi_intake
 
   // intake register, with its bucket also as a one-hot select
   output logic                   head_valid,
+  output logic                   head_map,
   output logic [LINE_BITS-1:0]   head_line,
   output logic [ID_BITS-1:0]     head_id,
   output logic [BUCKET_BITS-1:0] head_bucket,
@@ -57,6 +60,7 @@ module grebe_axi_intake
 
   always_ff @(posedge clk) begin
     if (axi_ready) begin
+      head_map <= map_select;
       head_line <= axi_addr[39:7];
       head_id <= axi_id;
       head_bucket <= incoming_bucket;
