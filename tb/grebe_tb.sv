@@ -872,6 +872,8 @@ module grebe_tb;
   endtask
 
   // Power-up: both resets low, APB out of reset first, then the core.
+  // The first access waits until the core has left reset and the APB side may
+  // take accesses again, 8 pclk cycles after a core reset this short.
   task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -879,7 +881,8 @@ module grebe_tb;
     presetn = 1'b1;
     #(23.3ns);
     rst_n = 1'b1;
-    wait_cycles(4);
+    wait_cycles(7);
+    repeat (9) @(posedge pclk);
   endtask
 
   // Configure and enable, then wait for recovery to end.
@@ -1561,6 +1564,7 @@ module grebe_tb;
     apb_access(1'b1, REG_SCHED2, value, 4'hF, data, error, aborted);
     wait (cycle > 0 && !core_quiet && rst_n_sampled);
     wait_cycles(2 * RESET_SETTLE_CYCLES);
+    repeat (9) @(posedge pclk);
     register_read(REG_SCHED2, data);
     if (error && data !== (previous & stored_mask(REG_SCHED2))) begin
       fail("reset", $sformatf("a write ended with pslverr after the core reset, yet SCHED2 reads 0x%h", data));
