@@ -873,7 +873,7 @@ module grebe_tb;
 
   // Power-up: both resets low, APB out of reset first, then the core.
   // The first access waits until the core has left reset and the APB side may
-  // take accesses again, 8 pclk cycles after a core reset this short.
+  // take accesses again, up to 6 pclk cycles later.
   task automatic power_up();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1564,6 +1564,7 @@ module grebe_tb;
     apb_access(1'b1, REG_SCHED2, value, 4'hF, data, error, aborted);
     wait (cycle > 0 && !core_quiet && rst_n_sampled);
     wait_cycles(2 * RESET_SETTLE_CYCLES);
+    // accesses up to 6 pclk cycles after the core reset may still be refused
     repeat (9) @(posedge pclk);
     register_read(REG_SCHED2, data);
     if (error && data !== (previous & stored_mask(REG_SCHED2))) begin
