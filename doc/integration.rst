@@ -407,7 +407,7 @@ and the GPU's outstanding transactions must be reset with it. The configuration
 survives, and each channel runs its recovery (PREab and 8 REFab) at the next
 enable, which is at once if the scheduler is still enabled. An APB access
 during a core reset ends with ``apb_pslverr``, and so can one that begins up
-to 3 ``pclk`` cycles after it.
+to 6 ``pclk`` cycles after it.
 
 A reset of the APB domain alone (``presetn``) returns all registers to their
 power-up values, which disables the scheduler and refresh, and keeps the
@@ -623,9 +623,10 @@ that follows the prefetch's first RD completion, including a WR between the
 prefetch's beats.
 
 Each AR or AW transfer asks for one 128-byte line. There are no length, size
-or burst signals, and ``addr[6:0]`` are ignored. ``addr[39:33]`` are ignored
-as well, and the GPU's fabric must send no address beyond the device. The
-fabric must hold valid until ready as AXI4 requires.
+or burst signals, and ``addr[6:0]`` are ignored. ``addr[39:33]`` are not
+mapped and come back unchanged on ``cpl_line``, as the interface
+specification's Address map says. The fabric must hold valid until ready as
+AXI4 requires.
 
 Estimates
 ---------

@@ -249,8 +249,9 @@ Each of its ports is driven by a flop or captured by one next to its pin.
    * - ``sts_idle``, ``sts_write_mode``, ``sts_refresh``, ``sts_recovery``
      - out
      - 1 each
-     - channel holds no request and no refresh runs; write mode; a refresh
-       runs; recovery is pending or running
+     - channel holds no request, no refresh is due or running and no recovery
+       is pending or running; write mode; a refresh runs; recovery is pending
+       or running
    * - ``sts_prefetch_drop``
      - out
      - 1
@@ -407,8 +408,12 @@ only for these reasons:
   the stream-table sweep after a core reset is running,
 - the intake register of that direction holds a request whose bucket already
   has 63 outstanding requests,
-- a channel's dispatch queue of that direction is too full to take another
-  request, because the channel has no credit of that kind.
+- for one cycle after each handshake of that direction while one of its
+  buckets holds 63 outstanding requests, or when the request that leaves the
+  intake register fills its bucket,
+- a channel's dispatch queue of that direction holds two or more requests,
+  because the channel has no credit of that kind or because the channel takes
+  one request per cycle, reads and writes in turn.
 
 A register write has taken effect in all four channels before ``apb_pready``
 ends the access. After a write that clears ``CTRL.enable``, both ready signals
@@ -514,7 +519,7 @@ register value of 0 acts as 1.
    * - tCCD_S
      - RD or WR
      - RD or WR
-     - another bank group
+     - any banks
      - tCCD_S
    * - tCCD_L
      - RD or WR
@@ -524,7 +529,7 @@ register value of 0 acts as 1.
    * - tRRD_S, tRRD_L
      - ACT
      - ACT
-     - another, the same bank group
+     - any banks, the same bank group
      - tRRD_S, tRRD_L, at least 2
    * - tFAW
      - ACT
@@ -540,7 +545,7 @@ register value of 0 acts as 1.
      - PRE, PREab
      - ACT, REFab
      - the same bank (all banks for PREab)
-     - tRP
+     - tRP, at least 2
    * - tRAS
      - ACT
      - PRE, PREab
@@ -554,7 +559,7 @@ register value of 0 acts as 1.
    * - tWTR_S, tWTR_L
      - WR
      - RD
-     - another, the same bank group
+     - any banks, the same bank group
      - tWTR_S, tWTR_L
    * - tRTW
      - RD
@@ -575,9 +580,11 @@ register value of 0 acts as 1.
      - REFab
      - REFab, ACT
      - all banks
-     - tRFCab
+     - tRFCab, at least 2
 
-A column command goes only to a bank whose row is open and an ACT only to a
+The floors of tRP and tRFCab come from the registered row grant, which masks
+the bank for a cycle. Wherever tRP or tRFCab is used below, it stands for the
+spacing that this table gives. A column command goes only to a bank whose row is open and an ACT only to a
 precharged bank. REFab is issued only with every bank precharged.
 
 A request that finds the channel as the port timing above requires, with no
@@ -599,7 +606,7 @@ from its handshake in cycle 0, as follows.
    * - first RD or WR on the open row
      - 6, or 8 in the other direction
    * - each further RD or WR of the line
-     - the one before + tCCD_L (at least 2)
+     - the one before + the larger of tCCD_L (at least 2) and tCCD_S
 
 The same holds for a second request that is accepted while the first is under
 way, as long as the two lines do not compete for a command slot. When it needs
@@ -665,7 +672,8 @@ A + 2,137k + 286, and the first REFabs of two consecutive refreshes are
 2,137 cycles apart within 30 cycles either way. A manual refresh or a
 precharge-all that is pending or running when the interval expires delays the
 refresh until it has ended, and a manual refresh that is requested while a
-refresh is pending merges with it.
+refresh is pending merges with it. A disable between the PREab and the last
+REFab holds the remaining REFabs until the next enable.
 
 Resets
 ------
@@ -676,9 +684,12 @@ command and ``cpl_valid`` is 0. A core reset alone drops every queued request
 without a completion and keeps the configuration. Every core reset leaves each
 channel with recovery pending. At the first cycle in which the scheduler is
 enabled after that, each channel waits tRFCab + tRP, issues PREab, then 8 REFab
-tRFCab apart, and only then may issue other commands. The AXI ready signals stay
-low while the scheduler is disabled and until every channel has finished its
-recovery.
+tRFCab apart, and only then may issue other commands. The wait goes on
+counting while the scheduler is disabled, and the PREab then follows the next
+enable once the wait has ended. Recovery takes no account of the last ACT, RD
+and WR before the reset, so the timing registers must keep tRFCab + tRP at
+least tRAS, tWR + 1 and tRTP + 1. The AXI ready signals stay low while the
+scheduler is disabled and until every channel has finished its recovery.
 
 Because the core flops reset synchronously, the reset takes hold at the fourth
 rising edge of ``clk`` after ``rst_n`` falls, and the core runs again from the
@@ -703,11 +714,12 @@ write that has crossed into the core domain lands whole even if ``presetn``
 falls before ``apb_pready``. While the core is in reset every APB access ends
 with ``apb_pslverr`` and has no effect.
 
-The APB side learns of a core reset through a two-flop synchronizer on
-``pclk``, so accesses that begin up to 3 ``pclk`` cycles after the core leaves
-reset can still end with ``apb_pslverr``. An access during which the core
-enters reset ends with ``apb_pslverr``, and a write in it may or may not have
-taken effect. It is never carried out after the reset. While ``presetn`` is
+Every core reset, however short, raises a flag that the core side of the APB
+bridge holds until the APB side has seen it. An access that begins up to 6
+``pclk`` cycles after the core leaves reset can therefore still end with
+``apb_pslverr``. An access during which the core enters reset ends with
+``apb_pslverr``, and a write in it may or may not have taken effect. It is never carried out after
+the reset. While ``presetn`` is
 low, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are 0. When both
 resets are asserted together the configuration returns to its power-up values
 and the working copy of ``map_select`` is cleared.
@@ -741,8 +753,15 @@ The access rules are as follows.
   ``apb_pready`` is high in its third cycle. When the access phase begins less
   than 3 cycles after the previous access ended, it lasts 4 or 5 cycles,
   because the acknowledge of the previous handshake must first return to 0.
-  While the core is in reset the access ends in its first access-phase cycle
-  with ``apb_pslverr``.
+  After an access that ended with ``apb_pslverr`` while the core was in reset,
+  no handshake was made, and the next access lasts 3 cycles.
+- While the core is in reset the access ends in its first access-phase cycle
+  with ``apb_pslverr``. An access that begins while the request of an access
+  refused in this way is still being answered, or as the core leaves reset,
+  lasts up to 7 cycles.
+- An access that begins before the APB side has left its own reset, which it
+  does 2 ``pclk`` cycles after ``presetn`` rises (3 when the synchronizer
+  resolves late), lasts up to that many cycles longer than stated here.
 - The timing, scheduling and prefetch registers should be written while
   ``CTRL.enable`` is 0. A change while enabled applies to commands granted
   after it has taken effect, and a timing counter already running keeps its
@@ -765,13 +784,16 @@ The access rules are as follows.
      - CTRL
      - RW
      - 0 enable (0), 1 refresh_enable (0), 3:2 refresh_burst (0: single,
-       1: four, 2: eight, 3: eight), 4 map_select (0), 5 prefetch_enable (0),
+       1: four, 2: eight, 3: eight; change it only while refresh_enable is 0,
+       or in the write that sets refresh_enable), 4 map_select (0),
+       5 prefetch_enable (0),
        8 refresh_now (write 1, reads 0), 9 precharge_all (write 1, reads 0)
    * - 0x008
      - STATUS
      - RO
-     - 3:0 channel idle, 7:4 write mode, 11:8 refresh running, 15:12 recovery
-       pending or running, 16 working map select
+     - 3:0 channel idle (no request, no refresh due or running, no recovery
+       pending or running), 7:4 write mode, 11:8 refresh running, 15:12
+       recovery pending or running, 16 working map select
    * - 0x010
      - TIMING0
      - RW

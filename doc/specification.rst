@@ -108,8 +108,8 @@ is precharged, PRE when another row is open, and RD or WR when the row is
 open. A column command in the direction opposite to the current batch is
 granted two cycles later and leaves in cycle 8, because a turn of the mode
 waits one cycle without a new line before the mode changes. A channel counts
-as idle (``sts_idle``) when its window, backlogs and input register are empty
-and no refresh or recovery runs. The bound also assumes that the bank's timing
+as idle (``sts_idle``) when its window, backlogs and input register are empty,
+no refresh is due or running and no recovery is pending or running. The bound also assumes that the bank's timing
 counters have expired, which holds for any channel that has been idle for 64
 cycles at the default timing set.
 
@@ -205,7 +205,8 @@ following hold:
   in write mode),
 - the timing of its bank and bank group allows the command, and the grant-lag
   masks below leave it free,
-- its bank is not blocked, or it is a started line or a timed-out entry,
+- its bank is not blocked, or it is a started demand line or a timed-out
+  entry of the current direction,
 - the batch is not due to end, or it is a started line,
 - it is a demand entry, or no demand entry was ready in the previous cycle,
 - no refresh, precharge-all or recovery is due or running, and the scheduler
@@ -288,9 +289,12 @@ bank the open row is precharged as soon as its PRE timing allows, unless a
 started demand line or a timed-out hit of the current direction holds it, and
 the next ACT goes to the highest-ranked timed-out entry of the current
 direction in the bank. Hits of other entries to the bank are blocked. Started
-lines are exempt so that the four column commands of a line can issue on one
-open row. A started prefetch holds its row no longer than any other prefetch
-hit, so a prefetch never keeps a row from a demand request (finding R3).
+demand lines are exempt so that the four column commands of a line can issue
+on one open row. A started prefetch holds its row no longer than any other
+prefetch hit, so a prefetch never keeps a row from a demand request (finding
+R3). In a blocked bank its remaining beats wait until the row is open again.
+The column picker exempts exactly the hits that hold the row in the row
+picker, so PRE and a column command never go to one bank in one cycle.
 
 Without the timeout, an ineligible entry that is older than an eligible one of
 the same direction in the same bank can take the bank's ACT over and over.
@@ -575,6 +579,8 @@ SRAM. A region is 64 KB (512 lines). The set is ``addr[22:16]`` and the tag
 
 While ``CTRL.prefetch_enable`` is set, each accepted AR reads both ways in
 cycle 1, compares tags in cycle 2 and writes the updated entry back in cycle 3.
+An AR that waits in the intake register because its bucket is full is trained
+when it leaves the intake register, with the prefetch settings in force then.
 A request to the same set in the next two cycles takes the pending update by
 forwarding. A hit with a line delta equal to the stride raises the confidence
 by one, a hit with another non-zero delta stores that delta as the new stride
@@ -646,9 +652,14 @@ acknowledge handshake, so either side recovers from its own reset without a
 false request. The core captures the address, data and strobes in the cycle in
 which it sees the request, and the APB side can change them only at the next
 ``pclk`` edge, more than 6 ns later. A write that has crossed into the core
-therefore lands whole, even if ``presetn`` falls before ``apb_pready``. After a
-core reset the core acts on a request only after it has seen the request line
-low, so an access that was cut off by the reset is never carried out later.
+therefore lands whole, even if ``presetn`` falls before ``apb_pready``. A core
+reset raises a flag in the core side of the bridge, which stays up until the
+APB side has seen it and sent it back, so the APB side sees every core reset,
+however short. From the start of the reset until the flag and its return have
+fallen, the core side answers every request with an error and no effect.
+After that it acts on a request only once it has seen the request line low.
+An access that a core reset cuts off, or that the APB side took before it saw
+the reset, is therefore never carried out after the reset.
 
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
 are 1, both clocks run at 10 ns, and ``test_mode`` holds the synchronized
@@ -996,6 +1007,18 @@ run                         what it shows
 ``lone_request_timing``     each command of a lone request in the first cycle
                             that the timing allows, on all 16 banks, at three
                             timing sets
+``map_held_request``        a read and a write held in the intake register by
+                            a full bucket across a disable and an enable with
+                            the other map keep the map they were accepted
+                            with
+``blocked_bank_prefetch``   a started prefetch in a bank blocked by a starving
+                            read, with no PRE and column command to one bank
+                            in one cycle
+``refresh_zero_timing``     tRP and tRFCab programmed 0, alone and together,
+                            in recovery and interval refresh
+``apb_core_reset``          an APB write at each position against short and
+                            longer core resets, none carried out after the
+                            reset
 ==========================  ==================================================
 
 References

@@ -3276,6 +3276,574 @@ module grebe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // map_held_request: a request held in the intake register keeps the map of its handshake
+
+  // Slow rows, so that the first request of the full bucket retires only long after the
+  // held request's handshake, the disable and the enable.
+  function automatic timing_t slow_row_timing();
+    timing_t set;
+    set = default_timing();
+    set.t_rcd = 63;
+    set.t_rp = 63;
+    set.t_ras = 127;
+    set.t_rc = 127;
+    set.t_rfcab = 30;
+    return set;
+  endfunction
+
+  localparam logic [9:0] HELD_FILL_ID = 10'h005;
+  localparam logic [9:0] HELD_OPEN_ID = 10'h006;
+
+  // ID 0x044 hashes to bucket 5, as the fillers do, but its lines are counted apart.
+  localparam logic [9:0] HELD_ID = 10'h044;
+
+  // Bucket 5 of each direction is filled with 63 requests on one bank of channel 0 (reads)
+  // or 1 (writes), behind a line of another row that makes the first of them a row miss.
+  // The 64th request of each bucket goes to bank 9 of channel 3 (read) or 2 (write) under
+  // the accepted map, and to bank 11 under the other, and waits in its intake register.
+  // The scheduler is then disabled, by CTRL or by presetn, and enabled with the other map.
+  task automatic held_map_case(logic accepted_map, logic apb_reset, int row);
+    logic [39:0] held_read;
+    logic [39:0] held_write;
+    longint reads_done;
+    longint writes_done;
+    longint enabled;
+    placement_t accepted;
+    placement_t other;
+    string what;
+    what = $sformatf("%s accepted under map %0d", apb_reset ? "presetn" : "CTRL disable",
+                     accepted_map);
+    held_read = compose(3, 2, 1, row, 0, accepted_map);
+    held_write = compose(2, 2, 1, row, 1, accepted_map);
+    accepted = place(line_of(held_read), accepted_map);
+    other = place(line_of(held_read), !accepted_map);
+    if (accepted.bank == other.bank) begin
+      fail("held map", $sformatf("%s: the held line maps to one bank under both maps", what));
+    end
+
+    reads_done = lines_done[0][HELD_ID];
+    writes_done = lines_done[1][HELD_ID];
+    send_read(compose(0, 1, 1, row - 1, 0, accepted_map), HELD_OPEN_ID);
+    send_write(compose(1, 1, 1, row - 1, 0, accepted_map), HELD_OPEN_ID);
+    for (int k = 0; k < BUCKET_LIMIT; k++) begin
+      send_read(compose(0, 1, 1, row, k % 16, accepted_map), HELD_FILL_ID);
+      send_write(compose(1, 1, 1, row, k % 16, accepted_map), HELD_FILL_ID);
+    end
+    send_read(held_read, HELD_ID);
+    send_write(held_write, HELD_ID);
+    wait (read_queue.size() == 0 && write_queue.size() == 0);
+    wait_cycles(2);
+    if (s_axi_arready || s_axi_awready) begin
+      fail("held map", $sformatf("%s: arready %0b and awready %0b after the 64th request of a bucket, the request is not held",
+                                 what, s_axi_arready, s_axi_awready));
+    end
+
+    // presetn off the pclk edge, which also clears the shadow
+    if (apb_reset) begin
+      @(posedge pclk);
+      #(1.7ns);
+      presetn = 1'b0;
+      reset_shadow();
+      repeat (3) @(posedge pclk);
+      #(2.3ns);
+      presetn = 1'b1;
+    end else begin
+      register_write(REG_CTRL, 32'd0);
+    end
+    wait_cycles(50);
+    if (s_axi_arready || s_axi_awready || lines_done[0][HELD_ID] != reads_done
+        || lines_done[1][HELD_ID] != writes_done) begin
+      fail("held map", $sformatf("%s: a held request left before the enable", what));
+    end
+
+    enabled = cycle;
+    register_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 0, !accepted_map, 1'b0));
+    wait_line_done(1'b0, HELD_ID, enabled, 5000, $sformatf("held read, %s", what));
+    wait_line_done(1'b1, HELD_ID, enabled, 5000, $sformatf("held write, %s", what));
+    $display("held requests, %s: read done %0d and write done %0d cycles after the enable with map %0d",
+             what, last_line_done[0][HELD_ID] - enabled, last_line_done[1][HELD_ID] - enabled,
+             !accepted_map);
+    wait_drained(10000);
+  endtask
+
+  task automatic run_map_held_request();
+    watchdog_cycles = 30000;
+    start_scheduler(slow_row_timing(), 1'b0, 0, 1'b0, 1'b0);
+    held_map_case(1'b0, 1'b0, 'h22A2);
+    held_map_case(1'b1, 1'b1, 'h22A6);
+  endtask
+
+  // ------------------------------------------------------------------
+  // blocked_bank_prefetch: a started prefetch in a bank that a timed-out read blocks
+
+  // Prefetch lines whose bank got a PRE between their first and last RD, counted at the
+  // completions. The command of a completion was on the port two cycles before it.
+  longint bank_precharged [CHANNELS][BANKS];
+  longint prefetch_started [longint];
+  longint prefetches_cut;
+  longint prefetch_beats_started;
+  int     blocked_trials;
+
+  initial begin
+    prefetches_cut = 0;
+    prefetch_beats_started = 0;
+    blocked_trials = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) bank_precharged[c][b] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    longint key;
+    longint first;
+    int bank;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (armed && phy_row_valid[c] && phy_row_cmd[2*c +: 2] == CMD_PRE) begin
+        bank_precharged[c][phy_row_bank[4*c +: 4]] = cycle;
+      end
+      if (armed && phy_row_valid[c] && phy_row_cmd[2*c +: 2] == CMD_PREAB) begin
+        for (int b = 0; b < BANKS; b++) bank_precharged[c][b] = cycle;
+      end
+      if (armed && cpl_valid[c] && cpl_prefetch[c]) begin
+        key = longint'(cpl_line[33*c +: 33]);
+        if (cpl_beat[2*c +: 2] == 2'd0) begin
+          prefetch_started[key] = cycle - COMPLETION_DELAY;
+          prefetch_beats_started++;
+        end
+        if (cpl_last[c] && prefetch_started.exists(key)) begin
+          first = prefetch_started[key];
+          bank = bank_index(place(cpl_line[33*c +: 33], working_map));
+          if (bank_precharged[c][bank] > first) prefetches_cut++;
+          prefetch_started.delete(key);
+        end
+      end
+    end
+  end
+
+  // A stride of 16 lines stays on one row of one bank, and at a threshold of 0 its second
+  // read proposes the line two columns on, which follows the demand lines on the open row.
+  // Once its first RD is seen, a read of another row of the bank times out at an age of
+  // one or two units and blocks the bank while the prefetch is under way.
+  task automatic blocked_prefetch_case(int trial, int delay);
+    int group;
+    int bank;
+    int row;
+    longint started;
+    longint prefetched;
+    int waited;
+    group = trial % BANK_GROUPS;
+    bank = (trial / BANK_GROUPS) % 4;
+    row = 'h400 + 2 * trial;
+    started = prefetch_beats_started;
+    prefetched = prefetch_lines;
+    send_read(compose(0, group, bank, row, 0, working_map), 10'(10'h080 + trial % 32));
+    send_read(compose(0, group, bank, row, 1, working_map), 10'(10'h0A0 + trial % 32));
+    waited = 0;
+    while (prefetch_beats_started == started && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (prefetch_beats_started == started) begin
+      fail("prefetch", $sformatf("trial %0d: the stream on bank %0d proposed no prefetch", trial,
+                                 4 * group + bank));
+    end
+    wait_cycles(delay);
+    send_read(compose(0, group, bank, row + 1, 5, working_map), 10'(10'h0C0 + trial % 32));
+    wait_drained(3000);
+    waited = 0;
+    while (prefetch_lines == prefetched && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (prefetch_lines == prefetched) begin
+      fail("prefetch", $sformatf("trial %0d: the prefetch on bank %0d did not finish within 1000 cycles of the demand lines",
+                                 trial, 4 * group + bank));
+    end
+  endtask
+
+  // tCCD_L is tRTP + 1 in both sets, so that the PRE timing of a blocked bank opens in
+  // exactly the cycle of the prefetch's next RD.
+  task automatic blocked_prefetch_sweep(int t_rtp);
+    timing_t set;
+    set = quick_recovery_timing();
+    set.t_rtp = 16'(t_rtp);
+    set.t_ccd_l = 16'(t_rtp + 1);
+    start_scheduler(set, 1'b0, 0, 1'b0, 1'b1);
+    register_write(REG_PREFETCH, 32'h0000_0020);
+    for (int age = 1; age <= 2; age++) begin
+      register_write(REG_SCHED2, {8'd0, 8'd64, 8'd64, 8'(age)});
+      for (int delay = 0; delay < 8; delay++) begin
+        blocked_prefetch_case(blocked_trials, delay);
+        blocked_trials++;
+      end
+    end
+    register_write(REG_SCHED2, reset_value(REG_SCHED2));
+    stop_scheduler();
+  endtask
+
+  task automatic run_blocked_bank_prefetch();
+    watchdog_cycles = 40000;
+    blocked_prefetch_sweep(4);
+    blocked_prefetch_sweep(11);
+    $display("blocked bank: %0d of %0d prefetch lines lost their row between their first and last RD in %0d trials",
+             prefetches_cut, prefetch_lines, blocked_trials);
+    if (prefetches_cut == 0) begin
+      fail("prefetch", "no prefetch line lost its row between its first and last RD, so no bank was blocked under a started prefetch");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // refresh_zero_timing: tRP and tRFCab at 0, which act as 1
+
+  // The row picker takes no row command in the cycle after a PREab or REFab, so a tRP or
+  // tRFCab below 2 gives 2 cycles between those commands.
+  localparam int REFRESH_FLOOR_CYCLES = 2;
+
+  // Recovery ends tRFCab after its last REFab. The ready signals are registered, and a
+  // few cycles are allowed for the channels' recovery flags to reach them.
+  localparam int READY_RISE_CYCLES = 4;
+
+  localparam int READY_WAIT_CYCLES = 1000;
+  localparam int ZERO_REFI = 100;
+  localparam int ZERO_BURST = 1;
+  localparam int ZERO_REFRESHES = 2;
+
+  // the cycle in which both ready signals were last seen to rise
+  longint ready_rise;
+  logic   ready_seen;
+
+  initial begin
+    ready_rise = -1;
+    ready_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (s_axi_arready && s_axi_awready && !ready_seen) ready_rise <= cycle;
+    ready_seen <= s_axi_arready && s_axi_awready;
+  end
+
+  // commands of one channel from the recording, in order
+  function automatic void channel_commands(int c, ref port_command_t commands [$]);
+    int count;
+    commands.delete();
+    count = seen_commands.size();
+    for (int s = 0; s < count; s++) begin
+      if (seen_commands[s].channel == c) commands.push_back(seen_commands[s]);
+    end
+  endfunction
+
+  // One refresh from index first of commands: a PREab, then count REFab, the first tRP
+  // after the PREab and each further one tRFCab after the one before it. Returns the
+  // index after the last REFab, or -1 when a command is missing or of the wrong kind.
+  function automatic int check_refresh_sequence(string what, int c, ref port_command_t commands [$],
+                                                input int first, input int count);
+    timing_t set;
+    longint expected;
+    longint gap;
+    set = current_timing();
+    for (int k = 0; k <= count; k++) begin
+      expected = k == 1 ? spacing(set.t_rp, REFRESH_FLOOR_CYCLES)
+                        : spacing(set.t_rfcab, REFRESH_FLOOR_CYCLES);
+      if (first + k >= commands.size() && k == 0) begin
+        fail("zero timing", $sformatf("%s, channel %0d: no PREab recorded", what, c));
+        return -1;
+      end
+      if (first + k >= commands.size()) begin
+        fail("zero timing", $sformatf("%s, channel %0d: REFab %0d of %0d missing, %0d cycles after the command before it expected at tRP %0d and tRFCab %0d",
+                                      what, c, k, count, expected, set.t_rp, set.t_rfcab));
+        return -1;
+      end
+      if (commands[first + k].column || commands[first + k].command != (k == 0 ? CMD_PREAB : CMD_REFAB)) begin
+        fail("zero timing", $sformatf("%s: %s in cycle %0d, %s expected", what,
+                                      command_name(commands[first + k]), commands[first + k].cycle,
+                                      k == 0 ? "PREab" : "REFab"));
+        return -1;
+      end
+      if (k == 0) continue;
+      gap = commands[first + k].cycle - commands[first + k - 1].cycle;
+      if (gap != expected) begin
+        fail("zero timing", $sformatf("%s, channel %0d: REFab %0d of %0d is %0d cycles after the %s before it, %0d expected at tRP %0d and tRFCab %0d",
+                                      what, c, k, count, gap, k == 1 ? "PREab" : "REFab", expected,
+                                      set.t_rp, set.t_rfcab));
+      end
+    end
+    return first + count + 1;
+  endfunction
+
+  // Recovery, ready and the interval refreshes after an enable, with no traffic. Recovery
+  // is pending from power-up or from the core reset before the call.
+  task automatic zero_timing_case(int t_rp, int t_rfcab);
+    timing_t set;
+    port_command_t commands [$];
+    longint write_start;
+    longint write_end;
+    longint ready;
+    longint last_refresh;
+    longint interval;
+    longint low;
+    longint high;
+    int next;
+    string what;
+    set = quick_recovery_timing();
+    set.t_rp = 16'(t_rp);
+    set.t_rfcab = 16'(t_rfcab);
+    set.t_refi = ZERO_REFI;
+    what = $sformatf("tRP %0d and tRFCab %0d", t_rp, t_rfcab);
+    program_timing(set);
+    wait_cycles(CONFIG_SETTLE_CYCLES);
+
+    // enable with refresh on, then record until the second interval refresh has ended
+    seen_commands.delete();
+    handshakes.delete();
+    recording = 1'b1;
+    write_start = cycle;
+    register_write(REG_CTRL, ctrl_word(1'b1, 1'b1, ZERO_BURST, 1'b0, 1'b0));
+    write_end = cycle;
+    interval = longint'(burst_length(2'(ZERO_BURST))) * longint'(ZERO_REFI);
+    while (ready_rise < write_start && cycle - write_end < READY_WAIT_CYCLES) @(posedge clk);
+    ready = ready_rise >= write_start ? ready_rise : -1;
+    wait_cycles(int'(interval) * ZERO_REFRESHES + settle_cycles(set)
+                + 4 * int'(spacing(set.t_rfcab, REFRESH_FLOOR_CYCLES)));
+    recording = 1'b0;
+
+    last_refresh = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_commands(c, commands);
+      if (commands.size() == 0) begin
+        fail("zero timing", $sformatf("%s, channel %0d: no command after the enable", what, c));
+        continue;
+      end
+
+      // recovery: PREab tRFCab + tRP after the channels see the enable, which they do
+      // within the write
+      low = write_start + spacing(set.t_rfcab) + spacing(set.t_rp);
+      high = write_end + spacing(set.t_rfcab) + spacing(set.t_rp) + 1;
+      if (commands[0].cycle < low || commands[0].cycle > high) begin
+        fail("zero timing", $sformatf("%s, channel %0d: %s in cycle %0d, the enable ran from cycle %0d to %0d, so PREab expected from %0d to %0d",
+                                      what, c, command_name(commands[0]), commands[0].cycle,
+                                      write_start, write_end, low, high));
+      end
+      next = check_refresh_sequence($sformatf("%s, recovery", what), c, commands, 0, RECOVERY_REFRESHES);
+      if (next < 0) continue;
+      if (commands[next - 1].cycle > last_refresh) last_refresh = commands[next - 1].cycle;
+
+      // The k-th interval refresh starts tRFCab + k x N x tREFI - 1 after the last REFab
+      // of recovery, and with every bank long precharged its PREab comes 2 cycles later.
+      for (int k = 1; k <= ZERO_REFRESHES && next >= 0; k++) begin
+        low = commands[RECOVERY_REFRESHES].cycle + spacing(set.t_rfcab) + k * interval + 1;
+        high = commands[RECOVERY_REFRESHES].cycle + spacing(set.t_rfcab, REFRESH_FLOOR_CYCLES) + k * interval + 1;
+        if (next < commands.size() && (commands[next].cycle < low || commands[next].cycle > high)) begin
+          fail("zero timing", $sformatf("%s, channel %0d: interval refresh %0d with %s in cycle %0d, PREab expected from %0d to %0d",
+                                        what, c, k, command_name(commands[next]), commands[next].cycle,
+                                        low, high));
+        end
+        next = check_refresh_sequence($sformatf("%s, interval refresh %0d", what, k), c, commands, next,
+                                      burst_length(2'(ZERO_BURST)));
+      end
+      if (next > 0 && next < commands.size()) begin
+        fail("zero timing", $sformatf("%s, channel %0d: unexpected %s in cycle %0d", what, c,
+                                      command_name(commands[next]), commands[next].cycle));
+      end
+    end
+
+    // Recovery ends tRFCab after its last REFab, and ready follows.
+    if (ready < 0) begin
+      fail("zero timing", $sformatf("%s: AXI ready still low %0d cycles after the enable", what,
+                                    READY_WAIT_CYCLES));
+    end else if (ready > last_refresh + spacing(set.t_rfcab, REFRESH_FLOOR_CYCLES) + READY_RISE_CYCLES) begin
+      fail("zero timing", $sformatf("%s: AXI ready rose %0d cycles after the last REFab of recovery, at most %0d expected",
+                                    what, ready - last_refresh,
+                                    spacing(set.t_rfcab, REFRESH_FLOOR_CYCLES) + READY_RISE_CYCLES));
+    end
+    $display("%s: ready %0d cycles after the enable ended and %0d after the last REFab of recovery",
+             what, ready - write_end, ready - last_refresh);
+
+    // a line on every channel, then disabled and reset, so that recovery is pending again
+    for (int c = 0; c < CHANNELS; c++) send_read(address_of(c, c, 1, 'h50, c), 10'(10'h2F0 + c));
+    wait_drained(3000);
+    register_write(REG_CTRL, 32'd0);
+    wait_quiet();
+    pulse_core_reset(RESET_SETTLE_CYCLES);
+    wait_cycles(200);
+  endtask
+
+  task automatic run_refresh_zero_timing();
+    watchdog_cycles = 40000;
+    zero_timing_case(0, 0);
+    zero_timing_case(0, 12);
+    zero_timing_case(9, 0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // apb_core_reset: a write of CTRL at each position against a short core reset
+
+  // The probe flips refresh_enable, refresh_burst, map_select and prefetch_enable and keeps
+  // enable at 0, so that a write that lands shows only in the read-back.
+  localparam logic [31:0] CTRL_PROBE_FLIP = 32'h0000_003E;
+
+  // The reset is placed from APB_RESET_LEAD_CYCLES of clk beyond its own length before
+  // the setup phase, which is more than three pclk cycles after the core runs again, to
+  // as many cycles after it, when the access has ended.
+  localparam int RESET_MINIMUM_CYCLES = 4;
+  localparam int APB_RESET_LEAD_CYCLES = 46;
+  localparam int LONGER_RESETS [2] = '{17, 40};
+
+  int apb_reset_cases;
+  int apb_reset_refused;
+  int apb_reset_landed;
+  int apb_setup_in_reset;
+  int apb_cut_off;
+  int apb_reset_unsampled;
+
+  initial begin
+    apb_reset_cases = 0;
+    apb_reset_refused = 0;
+    apb_reset_landed = 0;
+    apb_setup_in_reset = 0;
+    apb_cut_off = 0;
+    apb_reset_unsampled = 0;
+  end
+
+  // A write of CTRL whose setup phase is sampled lead cycles of clk after rst_n falls
+  // (before it, for a negative lead), with rst_n low for length cycles. The reset and
+  // the access are placed from one pclk edge, and the times at which the core takes and
+  // leaves the reset are noted from the clk edges that the interface names.
+  task automatic apb_core_reset_case(int length, int lead);
+    realtime setup_time;
+    realtime taken_time;
+    realtime running_time;
+    realtime late_running_time;
+    realtime end_time;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] after;
+    logic [31:0] data;
+    logic error;
+    logic aborted;
+    logic landed;
+    logic unsampled;
+    int ahead;
+    string what;
+    previous = shadow[REG_CTRL >> 2];
+    written = previous ^ CTRL_PROBE_FLIP;
+    ahead = lead > 0 ? int'(real'(lead) * period_ns / APB_PERIOD_NS) + 1 : 0;
+    @(posedge pclk);
+    setup_time = $realtime + real'(ahead + 2) * APB_PERIOD_NS * 1ns;
+    fork
+      begin
+        #(setup_time - real'(lead) * period_ns * 1ns - $realtime);
+        @(posedge clk);
+        #(period_ns * 0.3ns);
+        rst_n = 1'b0;
+        repeat (RESET_SETTLE_CYCLES) @(posedge clk);
+        taken_time = $realtime;
+        repeat (length - RESET_SETTLE_CYCLES) @(posedge clk);
+        #(period_ns * 0.4ns);
+        rst_n = 1'b1;
+        repeat (6) @(posedge clk);
+        running_time = $realtime;
+        @(posedge clk);
+        late_running_time = $realtime;
+      end
+      begin
+        repeat (ahead) @(posedge pclk);
+        apb_access(1'b1, REG_CTRL, written, 4'h1, data, error, aborted);
+        end_time = $realtime;
+      end
+    join
+
+    // read back once the APB side must see the core running again
+    repeat (4) @(posedge pclk);
+    register_read(REG_CTRL, after);
+    shadow[REG_CTRL >> 2] = after;
+    landed = after === written;
+    apb_reset_cases++;
+    if (error) apb_reset_refused++;
+    if (landed) apb_reset_landed++;
+    unsampled = 1'b1;
+    for (int k = -8; k <= 8; k++) begin
+      if (setup_time + real'(k) * APB_PERIOD_NS * 1ns >= taken_time
+          && setup_time + real'(k) * APB_PERIOD_NS * 1ns < running_time) begin
+        unsampled = 1'b0;
+      end
+    end
+    if (unsampled && setup_time < taken_time && end_time >= taken_time) apb_reset_unsampled++;
+    what = $sformatf("a write of CTRL with its setup phase %0.1f ns after the core took a reset of %0d cycles",
+                     (setup_time - taken_time) / 1ns, length);
+    if (after !== previous && !landed) begin
+      fail("APB core reset", $sformatf("%s: CTRL reads 0x%h, neither 0x%h before nor 0x%h written", what,
+                                       after, previous, written));
+    end
+    if (data !== 32'd0) begin
+      fail("APB core reset", $sformatf("%s: prdata 0x%h on a write", what, data));
+    end
+
+    // where the setup phase falls against the reset
+    if (setup_time < taken_time && end_time < taken_time) begin
+      if (error || !landed) begin
+        fail("APB core reset", $sformatf("%s, before the reset: pslverr %0b and landed %0b, a normal write expected",
+                                         what, error, landed));
+      end
+    end else if (setup_time < taken_time) begin
+      apb_cut_off++;
+      if (!error && end_time - taken_time > 2.0 * APB_PERIOD_NS * 1ns) begin
+        fail("APB core reset", $sformatf("%s, which the core entered %0.1f ns before the access ended: no pslverr",
+                                         what, (end_time - taken_time) / 1ns));
+      end
+    end else if (setup_time < running_time) begin
+      apb_setup_in_reset++;
+      if (!error || landed) begin
+        fail("APB core reset", $sformatf("%s, while the core was in reset: pslverr %0b and CTRL 0x%h, pslverr and 0x%h expected",
+                                         what, error, after, previous));
+      end
+    end else if (setup_time < late_running_time + 3.0 * APB_PERIOD_NS * 1ns) begin
+      if (error == landed) begin
+        fail("APB core reset", $sformatf("%s, %0.1f ns after the core left it: pslverr %0b and landed %0b",
+                                         what, (setup_time - running_time) / 1ns, error, landed));
+      end
+    end else if (error || !landed) begin
+      fail("APB core reset", $sformatf("%s, long after it: pslverr %0b and landed %0b, a normal write expected",
+                                       what, error, landed));
+    end
+  endtask
+
+  task automatic run_apb_core_reset();
+    int lead;
+    watchdog_cycles = 60000;
+    program_timing(quick_recovery_timing());
+
+    // From a setup phase more than three pclk cycles after the reset to an access that
+    // has ended before it. The minimum reset moves by one clk cycle over two pclk cycles
+    // around the setup phase and by three elsewhere, and the longer ones by five.
+    lead = RESET_MINIMUM_CYCLES + APB_RESET_LEAD_CYCLES;
+    while (lead >= -APB_RESET_LEAD_CYCLES) begin
+      apb_core_reset_case(RESET_MINIMUM_CYCLES, lead);
+      lead -= (lead > 2 * RESET_MINIMUM_CYCLES + 6 || lead < -12) ? 3 : 1;
+    end
+    foreach (LONGER_RESETS[r]) begin
+      for (lead = LONGER_RESETS[r] + APB_RESET_LEAD_CYCLES; lead >= -APB_RESET_LEAD_CYCLES; lead -= 5) begin
+        apb_core_reset_case(LONGER_RESETS[r], lead);
+      end
+    end
+    $display("APB writes around a core reset: %0d cases, %0d with pslverr, %0d landed; %0d set up in the reset, %0d cut off by it, %0d of them by a reset between two pclk edges",
+             apb_reset_cases, apb_reset_refused, apb_reset_landed, apb_setup_in_reset, apb_cut_off,
+             apb_reset_unsampled);
+    if (apb_setup_in_reset == 0 || apb_cut_off == 0 || apb_reset_unsampled == 0) begin
+      fail("APB core reset", "the sweep missed a setup phase in the reset, an access cut off by it, or a reset between two pclk edges");
+    end
+
+    // the block works after all of them
+    register_write(REG_CTRL, 32'd0);
+    register_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 0, 1'b0, 1'b0));
+    wait_ready(3000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_read(address_of(c, 1, 2, 'h60, c), 10'(10'h2E0 + c));
+      send_write(address_of(c, 2, 1, 'h60, c), 10'(10'h2E0 + c));
+    end
+    wait_drained(3000);
+  endtask
+
+  // ------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -3297,6 +3865,10 @@ module grebe_tb;
       "starvation": run_starvation();
       "refresh_modes": run_refresh_modes();
       "lone_request_timing": run_lone_request_timing();
+      "map_held_request": run_map_held_request();
+      "blocked_bank_prefetch": run_blocked_bank_prefetch();
+      "refresh_zero_timing": run_refresh_zero_timing();
+      "apb_core_reset": run_apb_core_reset();
       default: fail("run", $sformatf("no run named %s", test_name));
     endcase
     finish_run();

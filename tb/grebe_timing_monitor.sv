@@ -100,9 +100,15 @@ module grebe_timing_monitor
     report_failure($sformatf("timing monitor, channel %0d", channel), cycle, message);
   endfunction
 
+  // A register value of 0 acts as 1.
+  function automatic int acting(logic [15:0] value);
+    return value == 16'd0 ? 1 : int'(value);
+  endfunction
+
   // Names are formatted only on a failure, since this runs several times a command.
   function automatic void spacing(string name, int bank, longint earlier, longint later,
                                   int minimum);
+    if (minimum < 1) minimum = 1;
     if (later - earlier < 2 * longint'(minimum)) begin
       fail($sformatf("%s%s: %0d command clocks, at least %0d needed", name,
                      bank < 0 ? "" : $sformatf(", bank %0d", bank), later - earlier, 2 * minimum));
@@ -186,9 +192,9 @@ module grebe_timing_monitor
           if (recovery_refreshes != 0) begin
             fail("PREab inside the recovery refresh burst");
           end
-          if (cycle < release_cycle + longint'(timing.t_rfcab) + longint'(timing.t_rp)) begin
+          if (cycle < release_cycle + longint'(acting(timing.t_rfcab) + acting(timing.t_rp))) begin
             fail($sformatf("recovery PREab %0d cycles after the reset ended, tRFCab + tRP = %0d",
-                           cycle - release_cycle, timing.t_rfcab + timing.t_rp));
+                           cycle - release_cycle, acting(timing.t_rfcab) + acting(timing.t_rp)));
           end
         end
         for (int b = 0; b < BANKS; b++) begin
@@ -305,6 +311,17 @@ module grebe_timing_monitor
 
     if ((row_valid || col_valid) && core_quiet) begin
       fail("command on the PHY port while the core is in reset");
+    end
+
+    // slot 0 and slot 1 of one cycle on different banks
+    if (row_valid === 1'b1 && col_valid === 1'b1) begin
+      if (row_cmd == CMD_PREAB || row_cmd == CMD_REFAB) begin
+        fail($sformatf("%s and %s to bank %0d in one cycle", row_cmd == CMD_PREAB ? "PREab" : "REFab",
+                       col_write ? "WR" : "RD", col_bank));
+      end else if (row_bank == col_bank) begin
+        fail($sformatf("%s and %s to bank %0d in one cycle", row_cmd == CMD_ACT ? "ACT" : "PRE",
+                       col_write ? "WR" : "RD", col_bank));
+      end
     end
     if (row_valid === 1'b1) begin
       row_command(2 * cycle);
