@@ -45,18 +45,7 @@ RESETS_grebe := rst_n presetn
 BLACKBOXES_grebe := grebe_channel
 CLOCKS_grebe := clk pclk
 
-# Release 1.2's partition, from the sources of release 1.1 with the power patches applied to a copy (flow/power.mk)
-POWER_SOURCE := build/grebe_power/src
-TOP_grebe_channel_power := grebe_channel
-DESIGN_grebe_channel_power := build/grebe_power/grebe_channel.json
-SDC_DIR_grebe_channel_power := $(POWER_SOURCE)/constraints
-SDC_grebe_channel_power := $(POWER_SOURCE)/constraints/grebe_channel.sdc
-SDC_TEST_grebe_channel_power := $(POWER_SOURCE)/constraints/grebe_channel_test_inputs.sdc
-RESETS_grebe_channel_power := rst_n
-BLACKBOXES_grebe_channel_power :=
-CLOCKS_grebe_channel_power := clk
-FLOORPLAN_INPUTS_grebe_channel_power := flow/grebe_channel_power/pins.tcl
-LAYOUT_LEVELS := $(LEVELS) grebe_channel_power
+LAYOUT_LEVELS := $(LEVELS)
 
 $(foreach level,$(LAYOUT_LEVELS),\
     $(eval TOP_$(level) ?= $(level))\
@@ -245,7 +234,7 @@ $$(VIEW_FILES_$(1)) &: build/$(1)/stamps/views.sha
 views-$(1): $$(VIEW_FILES_$(1))
 endef
 
-$(foreach level,grebe_channel grebe_channel_power,$(eval $(call partition_views,$(level))))
+$(eval $(call partition_views,grebe_channel))
 CHANNEL_VIEW_FILES := $(VIEW_FILES_grebe_channel)
 
 FLOORPLAN_INPUTS_grebe := $(CHANNEL_VIEW_FILES)
@@ -329,12 +318,10 @@ model:
 bench:
 	tests/run_bench.sh
 
-# Whole sign-off of the head release, 1.2: the partition of release 1.2, then the top of release 1.1 with it,
-# and the project's own checks on release 1.2
-# Release 1.2 needs release 1.1's routed top, which is built from release 1.0's partition and top, and the
-# released partition's routed DEF for its frozen pins. Each part runs even after one fails.
-SIGNOFF_TARGETS := signoff-grebe_channel_power signoff-grebe_power checks-grebe_power
-SIGNOFF_LOGS := build/signoff/grebe_channel_power.log build/signoff/grebe_power.log
+# Whole sign-off at every level, partition first, then the project's own checks
+# The top is laid out against the views of the finished partition. Each part runs even after one fails.
+SIGNOFF_TARGETS := signoff-grebe_channel signoff-grebe checks
+SIGNOFF_LOGS := build/signoff/grebe_channel.log build/signoff/grebe.log
 signoff:
 	@mkdir -p build/signoff; status=0; \
 	for target in $(SIGNOFF_TARGETS); do \
@@ -344,65 +331,43 @@ signoff:
 	test $$(cat $(SIGNOFF_LOGS) | grep -c "^SIGNOFF PASS") -eq $(words $(SIGNOFF_LOGS)) || status=1; \
 	exit $$status
 
-# Release 1.1 alone: the partition, the released top, the ECO on it and the checks on the ECO's database,
-# as release 1.1 was signed off in run 35
-.PHONY: signoff-1.1
-signoff-1.1:
-	$(MAKE) --no-print-directory signoff SIGNOFF_TARGETS="signoff-grebe_channel signoff-grebe signoff-grebe_eco checks-grebe_eco" \
-	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log build/signoff/grebe_eco.log"
-
-# Release 1.0 alone: both levels and the checks on the released top, as that release was signed off in run 31
-.PHONY: signoff-1.0
-signoff-1.0:
-	$(MAKE) --no-print-directory signoff SIGNOFF_TARGETS="signoff-grebe_channel signoff-grebe checks" \
-	    SIGNOFF_LOGS="build/signoff/grebe_channel.log build/signoff/grebe.log"
-
 # CI
-# CI runs the head release, 1.2. Five lanes run side by side: the sign-off command's checks of the sources
-# of the partition and of the top, the layout of release 1.1's top from its partition of release 1.0 through
-# the GDS merged with release 1.2's partition, the layout of release 1.2's partition through its views, and
-# the checks of each layout result, which start as soon as a layout lane has made their input. The patched
-# sources are made before any lane starts. The top's scan shift runs on release 1.1's netlist of the top with
-# release 1.2's partition netlist. Every step of a lane runs even after one fails, and the closing line
+# Four lanes run side by side: the sign-off command's checks of the sources at each level, the layout of
+# both levels at full size through GDS, and the checks of each layout result, which start as soon as the
+# layout lane has made their input. Every step of a lane runs even after one fails, and the closing line
 # counts the steps of all lanes. Coverage runs from the RTL freeze on (README.rst).
 CI_SIGNOFF_GROUPS := lock,design,bench,mutants,coverage
 CI_PARTITION_STEPS := \
-    "signoff run signoff/grebe_channel_power.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel_power"
+    "signoff run signoff/grebe_channel.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_channel"
 CI_TOP_STEPS := \
-    "signoff run signoff/grebe_power.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe_power"
-CI_WAIT_LAYOUT = .ci/wait_step build/ci/layout.log
-CI_WAIT_POWER = .ci/wait_step build/ci/power.log
+    "signoff run signoff/grebe.toml --only $(CI_SIGNOFF_GROUPS) --out build/signoff/ci_grebe"
 CI_LAYOUT_STEPS := \
+    "$(MAKE) --no-print-directory place-grebe_channel" \
+    "$(MAKE) --no-print-directory check-route-grebe_channel" \
     "$(MAKE) --no-print-directory finish-grebe_channel" \
+    "$(MAKE) --no-print-directory views-grebe_channel" \
     "$(MAKE) --no-print-directory place-grebe" \
+    "$(MAKE) --no-print-directory check-route-grebe" \
     "$(MAKE) --no-print-directory finish-grebe" \
-    "$(MAKE) --no-print-directory check-route-grebe_eco" \
-    "$(MAKE) --no-print-directory finish-grebe_eco" \
-    "$(CI_WAIT_POWER) views-grebe_channel_power" \
-    "$(MAKE) --no-print-directory finish-grebe_power" \
-    "$(MAKE) --no-print-directory power-check-scan-shift-grebe"
-CI_POWER_STEPS := \
-    "$(MAKE) --no-print-directory place-grebe_channel_power" \
-    "$(MAKE) --no-print-directory check-route-grebe_channel_power" \
-    "$(MAKE) --no-print-directory finish-grebe_channel_power" \
-    "$(MAKE) --no-print-directory views-grebe_channel_power" \
-    "$(MAKE) --no-print-directory equiv-grebe_channel_power" \
-    "$(MAKE) --no-print-directory power-check-scan-shift-grebe_channel" \
-    "$(MAKE) --no-print-directory power-check-slvt-grebe_channel" \
-    "$(MAKE) --no-print-directory power-check-rules-grebe_channel"
+    "$(MAKE) --no-print-directory equiv-grebe" \
+    "$(MAKE) --no-print-directory check-rules-grebe" \
+    "$(MAKE) --no-print-directory check-slvt-grebe"
+CI_WAIT = .ci/wait_step build/ci/layout.log
 CI_CHECK_STEPS := \
-    "$(MAKE) --no-print-directory power-check-four-state" \
-    "$(CI_WAIT_POWER) place-grebe_channel_power" \
-    "$(MAKE) --no-print-directory early-grebe_channel_power" \
-    "$(CI_WAIT_LAYOUT) place-grebe" \
-    "$(MAKE) --no-print-directory power-check-floorplan" \
-    "$(CI_WAIT_POWER) views-grebe_channel_power" \
-    "$(MAKE) --no-print-directory early-grebe_power" \
-    "$(CI_WAIT_LAYOUT) finish-grebe_power" \
-    "$(MAKE) --no-print-directory equiv-grebe_power" \
-    "$(MAKE) --no-print-directory power-check-slvt-grebe" \
-    "$(MAKE) --no-print-directory power-check-rules-grebe"
-CI_LANES := partition top layout power check
+    "$(MAKE) --no-print-directory check-four-state" \
+    "$(CI_WAIT) place-grebe_channel" \
+    "$(MAKE) --no-print-directory early-grebe_channel" \
+    "$(CI_WAIT) finish-grebe_channel" \
+    "$(MAKE) --no-print-directory equiv-grebe_channel" \
+    "$(MAKE) --no-print-directory check-slvt-grebe_channel" \
+    "$(MAKE) --no-print-directory check-scan-shift-grebe_channel" \
+    "$(MAKE) --no-print-directory check-rules-grebe_channel" \
+    "$(CI_WAIT) place-grebe" \
+    "$(MAKE) --no-print-directory check-floorplan" \
+    "$(MAKE) --no-print-directory early-grebe" \
+    "$(CI_WAIT) finish-grebe" \
+    "$(MAKE) --no-print-directory check-scan-shift-grebe"
+CI_LANES := partition top layout check
 
 # $(call ci_lane,STEPS,LOG) runs the steps in order and ends the log with its count.
 ci_lane = passed=0; failed=0; \
@@ -418,14 +383,12 @@ ci_lane = passed=0; failed=0; \
 .PHONY: ci
 ci:
 	@mkdir -p build/ci && rm -f build/ci/*.log
-	@$(MAKE) --no-print-directory power-source > build/ci/source.log 2>&1 || { cat build/ci/source.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_PARTITION_STEPS),build/ci/partition.log) ) & partition_lane=$$!; \
 	( $(call ci_lane,$(CI_TOP_STEPS),build/ci/top.log) ) & top_lane=$$!; \
 	( $(call ci_lane,$(CI_LAYOUT_STEPS),build/ci/layout.log) ) & layout_lane=$$!; \
-	( $(call ci_lane,$(CI_POWER_STEPS),build/ci/power.log) ) & power_lane=$$!; \
 	( $(call ci_lane,$(CI_CHECK_STEPS),build/ci/check.log) ) & check_lane=$$!; \
-	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$power_lane; wait $$check_lane; \
+	wait $$partition_lane; wait $$top_lane; wait $$layout_lane; wait $$check_lane; \
 	logs="$(foreach lane,$(CI_LANES),build/ci/$(lane).log)"; \
 	for log in $$logs; do echo "==== $$log"; cat $$log; done; \
 	echo "==== steps"; grep -h "^== [a-zA-Z]* in " $$logs; \
@@ -563,7 +526,5 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-include flow/eco.mk
-include flow/power.mk
 include flow/handoff.mk
 include flow/images.mk

@@ -4,13 +4,13 @@
 
 HANDOFF := build/handoff
 
-# Release 1.2 hands over its partition and the top of release 1.1 merged with it, whose sign-off
-# configurations give their modes.
-HANDOFF_RESULTS_grebe_channel := $(RESULTS_grebe_channel_power)
-HANDOFF_RESULTS_grebe := $(RESULTS_grebe_power)
-HANDOFF_CONFIG_grebe_channel := grebe_channel_power
-HANDOFF_CONFIG_grebe := grebe_power
-HANDOFF_FINISH_STAMP := $(POWER_DIR)/stamps/layout.sha
+# Both levels are handed over from their own layouts, whose sign-off configurations give their modes.
+HANDOFF_RESULTS_grebe_channel := $(RESULTS_grebe_channel)
+HANDOFF_RESULTS_grebe := $(RESULTS_grebe)
+HANDOFF_CONFIG_grebe_channel := grebe_channel
+HANDOFF_CONFIG_grebe := grebe
+HANDOFF_FINISH_STAMP := build/grebe/stamps/finish.sha
+HANDOFF_LAYOUT_STAMP := build/grebe/stamps/floorplan.sha
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SOURCE := 6_final
 HANDOFF_THREADS := 4
@@ -180,10 +180,8 @@ $(HANDOFF_WORK)/stamps/abstracts.sha: $(foreach level,$(LEVELS),$(HANDOFF_VIEWS_
 # differs from it.
 HANDOFF_FILES = $(foreach item,$(HANDOFF_ITEMS),$(lastword $(subst |, ,$(item))))
 
-# The two levels are handed over together only when the top was finished with exactly this partition GDS
-# and these partition views, as its finishing stamp records them. The top's own layout was made against
-# release 1.0's partition views: the abstract must be that one, byte for byte, and how each timing view
-# compares with release 1.0's is written into the hand-off README.
+# The two levels are handed over together only when the top was finished with exactly this partition GDS,
+# and laid out against exactly these partition views, as its stamps record them.
 HANDOFF_PARTITION_VIEWS := grebe_channel.lef $(foreach corner,$(VIEW_CORNERS),grebe_channel_$(corner).lib)
 HANDOFF_VIEW_NOTES := $(HANDOFF)/checks/views.txt
 
@@ -195,16 +193,9 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 	@rm -f $(HANDOFF_VIEW_NOTES).new; \
 	for view in $(HANDOFF_PARTITION_VIEWS); do \
 	    sum=$$(sha256sum < $(HANDOFF)/grebe_channel/$$view | cut -d ' ' -f 1); \
-	    grep -q "^$$sum  $(HANDOFF_RESULTS_grebe_channel)/$$view$$" $(HANDOFF_FINISH_STAMP) || \
-	        { echo "FAIL handoff: the top was not finished with the handed-over $$view"; exit 1; }; \
-	    laid=$$(grep " $(RESULTS_grebe_channel)/$$view$$" build/grebe/stamps/floorplan.sha | cut -c 1-64); \
-	    if [ "$$sum" = "$$laid" ]; then \
-	        echo "$$view: the same as release 1.0's, which the top was laid out against (SHA-256 $$sum)"; \
-	    elif [ $$view = grebe_channel.lef ]; then \
-	        echo "FAIL handoff: the abstract differs from release 1.0's, which the top was laid out against"; exit 1; \
-	    else \
-	        echo "$$view: new in this release (SHA-256 $$sum); the top was laid out against release 1.0's (SHA-256 $$laid)"; \
-	    fi >> $(HANDOFF_VIEW_NOTES).new; \
+	    grep -q "^$$sum  $(HANDOFF_RESULTS_grebe_channel)/$$view$$" $(HANDOFF_LAYOUT_STAMP) || \
+	        { echo "FAIL handoff: the top was not laid out against the handed-over $$view"; exit 1; }; \
+	    echo "$$view: the view that the top was laid out against (SHA-256 $$sum)" >> $(HANDOFF_VIEW_NOTES).new; \
 	done; \
 	mv $(HANDOFF_VIEW_NOTES).new $(HANDOFF_VIEW_NOTES); cat $(HANDOFF_VIEW_NOTES)
 	python3 flow/scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF)/checks/abstracts.log $(foreach item,$(HANDOFF_ITEMS),'$(item)')
@@ -212,9 +203,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF)/checks/abstracts.log
 # Read-back of the top's views
 # Each corner's session reads the kit, the top's abstract and timing model and its standalone functional
 # constraints into a wrapper, as a chip's flow would, and its port slacks are compared with flat timing of
-# the same layout. READBACK_CHECK_DIR is the check folder whose flat timing tables are read, by default
-# the one of the ECO's checks. Like the project's checks, this builds none of its inputs.
-READBACK_CHECK_DIR ?= build/checks/grebe_power
+# the same layout. READBACK_CHECK_DIR is the check folder whose flat timing tables are read. Like the project's checks, this builds none of its inputs.
+READBACK_CHECK_DIR ?= build/checks
 READBACK_GAP_PS := 10
 READBACK_LOG := $(HANDOFF)/checks/readback.log
 readback_table = $(HANDOFF)/checks/readback_$(1).tsv

@@ -45,20 +45,3 @@ images:
 	@$(call draw,grebe_channel_placed,$(IMAGE_PLACED_DEF_grebe_channel),$(IMAGE_LEFS),doc/images/grebe_channel_placed.png,\
 	    IMAGE_RESOLUTION=0.32)
 	@ls -l doc/images
-
-# Release 1.2: its partition on its own, and the top of release 1.1 with the partition of release 1.2 inset
-.PHONY: images-power
-images-power:
-	@$(call draw,grebe_channel_power_inset,$(RESULTS_grebe_channel_power)/6_final.def,$(IMAGE_LEFS),$(IMAGE_DIR)/grebe_channel_power_inset.png,\
-	    IMAGE_RESOLUTION=$(TOP_SCALE) IMAGE_LAYERS="M2 M3 M4 M5 M6" IMAGE_ROUTE_OPACITY=0.35)
-	@$(call draw,grebe_power_routed,$(RESULTS_grebe_power)/6_final.def,$(IMAGE_LEFS) $(RESULTS_grebe_channel_power)/grebe_channel.lef,doc/images/grebe_power_routed.png,\
-	    IMAGE_RESOLUTION=$(TOP_SCALE) IMAGE_LAYERS="M2 M3 M4 M5 M6 M7" IMAGE_ROUTE_OPACITY=0.45 IMAGE_CLOCK=clk \
-	    IMAGE_INSET="grebe_channel $(IMAGE_DIR)/grebe_channel_power_inset.png")
-	@$(call draw,grebe_channel_power_full,$(RESULTS_grebe_channel_power)/6_final.def,$(IMAGE_LEFS),$(IMAGE_DIR)/grebe_channel_power_full.png,\
-	    IMAGE_RESOLUTION=$(PARTITION_SCALE) IMAGE_LAYERS="M2 M3 M4 M5 M6" IMAGE_ROUTE_OPACITY=0.35 IMAGE_MARK="$(ZOOM_AREA)")
-	@$(call draw,grebe_channel_power_zoom,$(RESULTS_grebe_channel_power)/6_final.def,$(IMAGE_LEFS),$(IMAGE_DIR)/grebe_channel_power_zoom.png,\
-	    IMAGE_RESOLUTION=$(ZOOM_SCALE) IMAGE_AREA="$(ZOOM_AREA)" IMAGE_LAYERS=M6 IMAGE_BLOCKAGES=1)
-	@magick $(IMAGE_DIR)/grebe_channel_power_full.png -size 12x1 xc:black \
-	    \( $(IMAGE_DIR)/grebe_channel_power_zoom.png -bordercolor gray60 -border 2 \) \
-	    -background black -gravity center +append +dither -colors 256 -strip PNG8:doc/images/grebe_channel_power_routed.png
-	@ls -l doc/images
