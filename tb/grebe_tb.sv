@@ -3682,10 +3682,10 @@ module grebe_tb;
   localparam logic [31:0] CTRL_PROBE_FLIP = 32'h0000_003E;
 
   // The reset is placed from APB_RESET_LEAD_CYCLES of clk beyond its own length before
-  // the setup phase, which is more than three pclk cycles after the core runs again, to
+  // the setup phase, which is more than six pclk cycles after the core runs again, to
   // as many cycles after it, when the access has ended.
   localparam int RESET_MINIMUM_CYCLES = 4;
-  localparam int APB_RESET_LEAD_CYCLES = 46;
+  localparam int APB_RESET_LEAD_CYCLES = 80;
   localparam int LONGER_RESETS [2] = '{17, 40};
 
   int apb_reset_cases;
@@ -3753,7 +3753,7 @@ module grebe_tb;
     join
 
     // read back once the APB side must see the core running again
-    repeat (4) @(posedge pclk);
+    repeat (8) @(posedge pclk);
     register_read(REG_CTRL, after);
     shadow[REG_CTRL >> 2] = after;
     landed = after === written;
@@ -3796,7 +3796,7 @@ module grebe_tb;
         fail("APB core reset", $sformatf("%s, while the core was in reset: pslverr %0b and CTRL 0x%h, pslverr and 0x%h expected",
                                          what, error, after, previous));
       end
-    end else if (setup_time < late_running_time + 3.0 * APB_PERIOD_NS * 1ns) begin
+    end else if (setup_time < late_running_time + 6.0 * APB_PERIOD_NS * 1ns) begin
       if (error == landed) begin
         fail("APB core reset", $sformatf("%s, %0.1f ns after the core left it: pslverr %0b and landed %0b",
                                          what, (setup_time - running_time) / 1ns, error, landed));
@@ -3812,7 +3812,7 @@ module grebe_tb;
     watchdog_cycles = 60000;
     program_timing(quick_recovery_timing());
 
-    // From a setup phase more than three pclk cycles after the reset to an access that
+    // From a setup phase more than six pclk cycles after the reset to an access that
     // has ended before it. The minimum reset moves by one clk cycle over two pclk cycles
     // around the setup phase and by three elsewhere, and the longer ones by five.
     lead = RESET_MINIMUM_CYCLES + APB_RESET_LEAD_CYCLES;
