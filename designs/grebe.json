@@ -86,11 +86,7 @@
       "+test=window_full_bypass",
       "+test=starvation",
       "+test=refresh_modes",
-      "+test=lone_request_timing",
-      "+test=map_held_request",
-      "+test=blocked_bank_prefetch",
-      "+test=refresh_zero_timing",
-      "+test=apb_core_reset"
+      "+test=lone_request_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -986,14 +986,18 @@ run                         what it shows
 ``timing_directed``         each timing sequence, including column to row
                             commands and refresh after WR
 ``ordering_directed``       same-ID order, shared buckets, a single-AWID
-                            write stream beside reads
+                            write stream beside reads, and a read and a write
+                            held in the intake register by a full bucket
+                            across a disable and an enable with the other
+                            map
 ``reset_core``              core reset in mid-traffic, with rows open, during
                             refresh and while disabled, a register read cut
                             off by a core reset, and an access in the first
                             cycle after it
 ``reset_apb``               APB reset in each ``pclk`` cycle of an access and
-                            in mid-traffic with map 1, and an access in the
-                            first cycle after it
+                            in mid-traffic with map 1, an access in the
+                            first cycle after it, and an APB write at each
+                            position against short and longer core resets
 ``latency_idle``            the 8-cycle bound for an idle channel while
                             another is saturated
 ``apb_strobes``             the register access rules and byte strobes
@@ -1001,24 +1005,13 @@ run                         what it shows
                             prefetch
 ``window_full_bypass``      a full window with one request in the backlog
 ``starvation``              ineligible hits and a cross-channel bank conflict
-                            that the timeout must break
-``refresh_modes``           single, 4 and 8 bursts, manual refresh and
-                            precharge-all
+                            that the timeout must break, and a started
+                            prefetch in a bank that a starving read blocks
+``refresh_modes``           single, 4 and 8 bursts, manual refresh,
+                            precharge-all, and tRP and tRFCab programmed 0
 ``lone_request_timing``     each command of a lone request in the first cycle
                             that the timing allows, on all 16 banks, at three
                             timing sets
-``map_held_request``        a read and a write held in the intake register by
-                            a full bucket across a disable and an enable with
-                            the other map keep the map they were accepted
-                            with
-``blocked_bank_prefetch``   a started prefetch in a bank blocked by a starving
-                            read, with no PRE and column command to one bank
-                            in one cycle
-``refresh_zero_timing``     tRP and tRFCab programmed 0, alone and together,
-                            in recovery and interval refresh
-``apb_core_reset``          an APB write at each position against short and
-                            longer core resets, none carried out after the
-                            reset
 ==========================  ==================================================
 
 References

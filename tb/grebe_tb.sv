@@ -3367,7 +3367,7 @@ module grebe_tb;
   endtask
 
   task automatic run_map_held_request();
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     start_scheduler(slow_row_timing(), 1'b0, 0, 1'b0, 1'b0);
     held_map_case(1'b0, 1'b0, 'h22A2);
     held_map_case(1'b1, 1'b1, 'h22A6);
@@ -3482,7 +3482,7 @@ module grebe_tb;
   endtask
 
   task automatic run_blocked_bank_prefetch();
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     blocked_prefetch_sweep(4);
     blocked_prefetch_sweep(11);
     $display("blocked bank: %0d of %0d prefetch lines lost their row between their first and last RD in %0d trials",
@@ -3668,7 +3668,7 @@ module grebe_tb;
   endtask
 
   task automatic run_refresh_zero_timing();
-    watchdog_cycles = 40000;
+    watchdog_cycles = cycle + 40000;
     zero_timing_case(0, 0);
     zero_timing_case(0, 12);
     zero_timing_case(9, 0);
@@ -3809,7 +3809,7 @@ module grebe_tb;
 
   task automatic run_apb_core_reset();
     int lead;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     program_timing(quick_recovery_timing());
 
     // From a setup phase more than six pclk cycles after the reset to an access that
@@ -3846,6 +3846,14 @@ module grebe_tb;
   // ------------------------------------------------------------------
   // run selection
 
+  // A second part of a run starts from both resets, as at power-up, once the
+  // APB side takes accesses again.
+  task automatic start_over();
+    reset_both_domains();
+    wait_cycles(7);
+    repeat (9) @(posedge pclk);
+  endtask
+
   initial begin
     seed = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3855,20 +3863,32 @@ module grebe_tb;
     case (test_name)
       "workload": run_workload();
       "timing_directed": run_timing_directed();
-      "ordering_directed": run_ordering_directed();
+      "ordering_directed": begin
+        run_ordering_directed();
+        start_over();
+        run_map_held_request();
+      end
       "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
+      "reset_apb": begin
+        run_reset_apb();
+        start_over();
+        run_apb_core_reset();
+      end
       "latency_idle": run_latency_idle();
       "apb_strobes": run_apb_strobes();
       "prefetch_write": run_prefetch_write();
       "window_full_bypass": run_window_full_bypass();
-      "starvation": run_starvation();
-      "refresh_modes": run_refresh_modes();
+      "starvation": begin
+        run_starvation();
+        start_over();
+        run_blocked_bank_prefetch();
+      end
+      "refresh_modes": begin
+        run_refresh_modes();
+        start_over();
+        run_refresh_zero_timing();
+      end
       "lone_request_timing": run_lone_request_timing();
-      "map_held_request": run_map_held_request();
-      "blocked_bank_prefetch": run_blocked_bank_prefetch();
-      "refresh_zero_timing": run_refresh_zero_timing();
-      "apb_core_reset": run_apb_core_reset();
       default: fail("run", $sformatf("no run named %s", test_name));
     endcase
     finish_run();
