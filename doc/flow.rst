@@ -834,6 +834,15 @@ of ``reset_core`` (release 1.1's patch) runs at the functional period and sets
 simulation that checks the scan-output gating and the return to functional
 use, not the test inputs' timing.
 
+Release 2.0: both levels from the sources
+-----------------------------------------
+
+Release 2.0 repairs four defects of the RTL (``README.rst``) and lays both
+levels out again with the flow above, unchanged. Its sources hold the RTL,
+bench and constraints of release 1.1 directly, so ``make`` builds no ECO. The
+ECO of release 1.1 and the power work of release 1.2 below stay in the tree,
+outside the build, and run at commit b7abd78.
+
 Release 1.1: scan-output gating
 -------------------------------
 
@@ -972,3 +981,10 @@ with the release bars on a clean checkout of 9c0fbd9, passed all three in one
 run, the partition (S16), the released top (S17) and the ECO (S18), with the
 same figures and the same netlists, and release 1.1 is declared from it
 (``runs/35-release-1.1-signoff.rst``).
+
+Run 37 built release 2.0 in the working tree: both levels from synthesis to
+GDS with 0 router violations, the partition's whole sign-off passed (S21,
+setup +20.9 ps and hold +6.4 ps, a drop of 0.53% and 0.72%, 19.03 mW), and
+the top's slack groups gave +43.2 ps and +8.7 ps. The top's whole sign-off
+and the project's checks on the hierarchy had not finished when the work
+landed (``runs/37-release-2.0.rst``).

@@ -30,12 +30,15 @@ the netlists being byte for byte the same. The hand-off views and the
 read-back below come from run 35's build folder. The run table and the
 records are in ``runs/``.
 
-Release 1.2 changes the inside of the partition only, to lower its power,
-and keeps the top of release 1.1 as it is. Its figures come from run 36,
-which ran in the working tree and is not a release run: the partition's
-sign-off S19 and the top's S20 with four copies of the new partition. Release
-1.2 is not signed off, so the hand-off of record is still release 1.1's. What
-the chip's flow must reload for release 1.2 is listed under Hand-off views.
+Release 2.0 repairs four defects of the RTL and lays both levels out again,
+so every view changes: the partition's GDS, LEF, netlist, Liberty and SPEF,
+and the top's merged GDS, netlist, abstract and timing models. The ports,
+outlines, pin sides and floorplan are those of release 1.0. Its figures come
+from run 37, which ran in the working tree. The partition passed its whole
+sign-off there (S21), the top's had not finished, and no hand-off of release
+2.0 has been built yet, so the figures below are still those of release 1.1
+unless they name run 37. Release 1.2, the power work on release 1.1's
+partition, was not signed off and is not in release 2.0.
 
 Release 1.1 adds one gate in front of each scan output. Each of the 37
 ``scan_out`` ports now passes through an AND gate with ``scan_en`` ahead of its
@@ -710,16 +713,10 @@ the released top's sign-off (S11), and in run 34 the partition's timing
 audit ran past its time-out (S13), so that all three configurations failed
 there.
 
-``make handoff`` now builds release 1.2's views: the partition's from its new
-database and the top's from the copy of release 1.1's top merged with it. It
-checks that the partition's abstract is release 1.0's, byte for byte, and
-writes into the hand-off README how each partition timing view compares with
-the one that the top was laid out against. For release 1.2 the chip's flow
-must reload the partition's GDS, netlist, Liberty and SPEF, the top's merged
-GDS and its timing models, since the partition's insertion delay changed. The
-partition's LEF, the top's LEF, netlist, pins and floorplan are unchanged.
-``make handoff`` was not run on release 1.2 in run 36, so no manifest of it
-exists yet.
+``make handoff`` builds release 2.0's views from the two layouts of the same
+build, and checks that the top was finished with the partition's present GDS
+and laid out against its present views. It was not run on release 2.0 in run
+37.
 
 Read-back of the top's views
 ----------------------------

@@ -391,6 +391,26 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 37
+     - a7f1d82 (top), 027f1c4 (partition); sign-off at 2802350 (release 2.0)
+     - grebe_channel
+     - GDS and views, whole sign-off S21: SIGNOFF PASS
+     - +20.9 at sign-off (+12.8 in the flow)
+     - 0
+     - +6.4 fast at sign-off
+     - 43 in the global-route log before its last incremental reroute, whose result it does not print
+     - 0
+     - 10,856 at sign-off
+   * - 37
+     - a7f1d82; slack groups at 59c5655 (release 2.0)
+     - grebe
+     - GDS merged with the partition; whole sign-off S22 not finished at landing
+     - +43.2 at sign-off (--only slack), +43.1 in the routed check
+     - 0
+     - +8.7 fast at sign-off
+     - 3 in the global-route log before its last incremental reroute
+     - 0
+     - not read
    * - 36
      - e1c44bc, working tree (release 1.2)
      - grebe_channel (release 1.2)
@@ -530,3 +550,4 @@ Records
 - ``34-release-1.1-second-run.rst`` (sign-off runs S13 to S15)
 - ``35-release-1.1-signoff.rst`` (sign-off runs S16 to S18, release 1.1)
 - ``36-partition-power.rst`` (sign-off runs S19 and S20, release 1.2, with ``36-partition-power-tables.rst``)
+- ``37-release-2.0.rst`` (sign-off runs S21 and S22, release 2.0)

@@ -19,24 +19,31 @@ grebe,setup_slack_ns,0.079419
 grebe,synth_cells,32536
 grebe,timed_endpoints,30902
 grebe,wire_length_um,373138
-grebe_channel,bench_channel_issue_pct,80.59
-grebe_channel,bench_cycles,27269
+grebe_channel,bench_channel_issue_pct,80.75
+grebe_channel,bench_cycles,27367
 grebe_channel,bench_idle_latency_max,8
-grebe_channel,bench_starvation_read_latency_max,1295
-grebe_channel,bench_window_end_ns,22774.1
-grebe_channel,bench_window_start_ns,3797.5
-grebe_channel,cell_area_um2,11110.2
+grebe_channel,bench_scan_out_gating_cycles,27363
+grebe_channel,bench_scan_out_gating_misses,0
+grebe_channel,bench_scan_out_gating_pclk_cycles,2430
+grebe_channel,bench_scan_out_low_after_shift,8
+grebe_channel,bench_scan_out_ones_in_shift,0
+grebe_channel,bench_scan_reset_lines_done,8
+grebe_channel,bench_scan_shift_cycles,300
+grebe_channel,bench_starvation_read_latency_max,1303
+grebe_channel,bench_window_end_ns,22854
+grebe_channel,bench_window_start_ns,3877.5
+grebe_channel,cell_area_um2,10856.1
 grebe_channel,core_area_um2,17860.5
 grebe_channel,die_area_um2,18271.1
 grebe_channel,excepted_endpoints,0
 grebe_channel,exceptions,4
-grebe_channel,hold_slack_ns,0.007029
+grebe_channel,hold_slack_ns,0.006437
 grebe_channel,period_ns,0.8889
-grebe_channel,power_mw,19.521
-grebe_channel,setup_slack_ns,0.030181
-grebe_channel,synth_cells,64372
+grebe_channel,power_mw,19.0293
+grebe_channel,setup_slack_ns,0.020892
+grebe_channel,synth_cells,63882
 grebe_channel,timed_endpoints,38992
-grebe_channel,wire_length_um,737756
+grebe_channel,wire_length_um,711136
 grebe_channel_power,bench_channel_issue_pct,80.59
 grebe_channel_power,bench_cycles,27269
 grebe_channel_power,bench_idle_latency_max,8
