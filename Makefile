@@ -361,6 +361,7 @@ CI_CHECK_STEPS := \
     "$(MAKE) --no-print-directory equiv-grebe_channel" \
     "$(MAKE) --no-print-directory check-slvt-grebe_channel" \
     "$(MAKE) --no-print-directory check-scan-shift-grebe_channel" \
+    "$(CI_WAIT) views-grebe_channel" \
     "$(MAKE) --no-print-directory check-rules-grebe_channel" \
     "$(CI_WAIT) place-grebe" \
     "$(MAKE) --no-print-directory check-floorplan" \
