@@ -113,11 +113,25 @@ lowest channel on the workload         80.59%                   80.75%
 
 The timing audit of the slow functional session again took most of the run
 (``exceptions`` ended at 6,047 s). The top's whole sign-off (S22) started
-right after S21, at 22:10, and had not ended when this work landed, so
-``make checks`` (flat timing, skew and the rest) did not run on release 2.0
-either. The top's slack and electrical groups alone passed before
-(``--only slack,electrical``: setup +43.2 ps, hold +8.7 ps), and so did its
-``crossings``, ``structure`` and ``equiv``.
+right after S21 and had not ended when this work landed, so ``make checks``
+(flat timing, skew and the rest) did not run on release 2.0 either. By then
+18 of its checks had passed (slack with setup +43.2 ps and hold +8.7 ps,
+electrical, crossings, equiv, rtl, bench, coverage, routing and lvs among
+them), and ``gatesim`` had failed on the final netlist, in every run and from
+every start::
+
+    FAIL  gatesim      12 of 24 items passed, 2125 s
+            fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL scan output, cycle 4: scan_out 0x0f00000000 at a clk edge while scan_en is 0
+
+The synthesized netlist passes. The RTL gates every ``scan_out`` bit with
+``scan_en``, but the top's own chains (``scan_out[36:32]``) are stitched in
+the layout, so in the RTL their tails are constant 0, synthesis removes
+those gates, and ``flow/scripts/scan_stitch.tcl`` then joins the chain tails
+to the ports with only a buffer. In release 1.1 the ECO placed a gate in
+front of every one of the 37 port buffers after the stitch, so this did not
+arise. The fix is a gate with ``scan_en`` on each of the top's own chain
+outputs in the stitch, which needs the top laid out again (about 15 minutes
+to GDS); it is not made yet.
 
 Not done: the top's whole sign-off, ``make checks``, ``make handoff`` and
 the read-back on release 2.0, CI on a clean checkout, and a release run.
