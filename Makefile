@@ -72,7 +72,8 @@ rules: $(RULES)
 # saved database of the stage before and checks no dates. This makefile
 # decides when a stage is redone.
 FLOW_THREADS := 4
-# Scripts that only read a finished layout (checks, pictures and hand-off views) restamp no stage.
+# Scripts that only read a finished layout (checks, pictures and hand-off views) restamp no stage. A
+# level's own hook scripts, beside its config.mk, restamp only that level.
 FLOW_READERS = flow/scripts/check_% flow/scripts/handoff_% flow/scripts/layout_image.tcl flow/scripts/top_abstract.tcl
 FLOW_SCRIPTS = $(sort $(filter-out $(FLOW_READERS),$(wildcard flow/scripts/*.tcl flow/scripts/*.py tools/hooks/*.tcl)) $(RULES))
 CHANNEL_ABSTRACT_SOURCE ?= 6_final
@@ -120,7 +121,7 @@ synth: synth-$(1)
 
 # Floorplan, from the synthesized netlist
 build/$(1)/stamps/floorplan.sha: FORCE $$(SYNTH_NETLIST_$(1)) $$(RULES)
-	@$$(call stamp,$$(SYNTH_NETLIST_$(1)) $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS) $$(FLOORPLAN_INPUTS_$(1)))
+	@$$(call stamp,$$(SYNTH_NETLIST_$(1)) $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS) $$(FLOORPLAN_INPUTS_$(1)))
 
 $$(RESULTS_$(1))/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
 	@echo "floorplan of $(1)"
@@ -136,7 +137,7 @@ floorplan: floorplan-$(1)
 
 # Placement, scan swap and stitch included
 build/$(1)/stamps/place.sha: FORCE $$(RESULTS_$(1))/2_floorplan.odb
-	@$$(call stamp,$$(RESULTS_$(1))/2_floorplan.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+	@$$(call stamp,$$(RESULTS_$(1))/2_floorplan.odb flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS))
 
 $$(RESULTS_$(1))/3_place.odb $$(RESULTS_$(1))/3_place.def $$(RESULTS_$(1))/3_place.v &: build/$(1)/stamps/place.sha
 	@echo "placement of $(1)"
@@ -150,7 +151,7 @@ place: place-$(1)
 
 # Clock tree
 build/$(1)/stamps/cts.sha: FORCE $$(RESULTS_$(1))/3_place.odb
-	@$$(call stamp,$$(RESULTS_$(1))/3_place.odb $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+	@$$(call stamp,$$(RESULTS_$(1))/3_place.odb $$(SDC_$(1)) $$(SDC_TEST_$(1)) flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS))
 
 $$(RESULTS_$(1))/4_cts.odb: build/$(1)/stamps/cts.sha
 	@echo "clock tree of $(1)"
@@ -163,7 +164,7 @@ cts: cts-$(1)
 
 # Routing
 build/$(1)/stamps/route.sha: FORCE $$(RESULTS_$(1))/4_cts.odb
-	@$$(call stamp,$$(RESULTS_$(1))/4_cts.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS))
+	@$$(call stamp,$$(RESULTS_$(1))/4_cts.odb flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS))
 
 $$(RESULTS_$(1))/5_route.odb: build/$(1)/stamps/route.sha
 	@echo "routing of $(1)"
@@ -176,7 +177,7 @@ route: route-$(1)
 
 # Fill, final report, DEF, netlist and GDS
 build/$(1)/stamps/finish.sha: FORCE $$(RESULTS_$(1))/5_route.odb $$(FINISH_INPUTS_$(1))
-	@$$(call stamp,$$(RESULTS_$(1))/5_route.odb flow/$(1)/config.mk $$(FLOW_SCRIPTS) $$(FINISH_INPUTS_$(1)))
+	@$$(call stamp,$$(RESULTS_$(1))/5_route.odb flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS) $$(FINISH_INPUTS_$(1)))
 
 $$(RESULTS_$(1))/6_final.odb $$(RESULTS_$(1))/6_final.def $$(RESULTS_$(1))/6_final.gds &: build/$(1)/stamps/finish.sha
 	@echo "finishing $(1)"
@@ -219,7 +220,7 @@ define partition_views
 VIEW_FILES_$(1) := $$(RESULTS_$(1))/grebe_channel.lef $$(foreach corner,$$(VIEW_CORNERS),$$(RESULTS_$(1))/grebe_channel_$$(corner).lib)
 
 build/$(1)/stamps/views.sha: FORCE $$(RESULTS_$(1))/$$(CHANNEL_ABSTRACT_SOURCE).odb $$(RULES)
-	@$$(call stamp,$$(RESULTS_$(1))/$$(CHANNEL_ABSTRACT_SOURCE).odb flow/$(1)/config.mk $$(FLOW_SCRIPTS),$$(CHANNEL_ABSTRACT_SOURCE) $$(VIEW_CORNERS))
+	@$$(call stamp,$$(RESULTS_$(1))/$$(CHANNEL_ABSTRACT_SOURCE).odb flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $$(FLOW_SCRIPTS),$$(CHANNEL_ABSTRACT_SOURCE) $$(VIEW_CORNERS))
 
 $$(VIEW_FILES_$(1)) &: build/$(1)/stamps/views.sha
 	@echo "views of $(1) from $$(CHANNEL_ABSTRACT_SOURCE)"

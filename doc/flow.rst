@@ -59,8 +59,9 @@ Stages and hooks
    * - placement
      - ``3_1`` to ``3_5``
      - ``padding.tcl`` before each placement step, ``scan_stitch.tcl`` after
-       global placement, ``place_repair.tcl`` (setup repair and SLVT
-       recovery) after detailed placement
+       global placement (at the top from ``flow/grebe/global_place.tcl``,
+       which then gates the chain outputs), ``place_repair.tcl`` (setup
+       repair and SLVT recovery) after detailed placement
    * - clock tree
      - ``4_1_cts``
      - ``cts_setup.tcl`` before, ``cts_repair.tcl`` after in the partition,
@@ -561,6 +562,14 @@ another gate counts 4 um further away (``SCAN_ORDER_LOOKAHEAD``,
 links between gates (4,191 to 2,072) and shortened the scan wire from 22.4 to
 17.9 mm. A chain starts behind the scan-in port's buffer and ends in front of
 the scan-out port's buffer.
+
+The RTL gates every top scan output with ``scan_en``, but the tails of the
+top's own chains are constants until the stitch, so synthesis removes their
+gates. ``flow/grebe/global_place.tcl`` therefore runs the stitch and then puts
+an AND2 gate (``scan_out_N_gate``) between each of the top's own chain tails
+and its port buffer, with its second input on the buffered ``scan_en``. The
+floorplan check traces the chains through these gates. The partitions' scan
+outputs keep the RTL's gates, which act on real nets at the top.
 
 At the top each of the four ``clk`` chains takes a strip about 100 um wide.
 Ordered by height alone, a half strip zigzagged up to 50 um between

@@ -336,7 +336,8 @@ if {$level eq "grebe_channel"} {
 
 # Scan chains
 # Each chain is traced from its scan-in port through the SI pins to its scan-out port. Placement may have
-# put buffers or inverters into the scan path, so the trace passes through them.
+# put buffers or inverters into the scan path, so the trace passes through them, and through the top's
+# scan_en gates in front of its scan-out ports.
 proc repeater_outputs {net} {
     set nets {}
     foreach iterm [$net getITerms] {
@@ -344,7 +345,8 @@ proc repeater_outputs {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+                && ![regexp {^scan_out_[0-9]+_gate$} [$inst getName]]} {
             continue
         }
         foreach output [$inst getITerms] {

@@ -6,56 +6,91 @@
 # moves every top register and SRAM about 30 ps later at the slow corner and 16 ps at the fast one, which
 # leaves the mean arrivals of the two within about 17 ps of each other at both corners.
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
 
-# The root buffer is the clock port's one load, and the trunk is each of its loads that drives no partition.
-set root ""
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend root [$iterm getInst]
-    }
-}
-if {[llength $root] != 1} {
-    utl::error FLW 990 "the clock port drives [llength $root] cells, not one root buffer"
-}
-set root_net ""
-foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal]} {
-        set root_net [$iterm getNet]
-    }
-}
-
-proc drives_partition {inst} {
+proc output_net {inst} {
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+# Number of partition clock pins below a cell of the tree, through its buffers and inverters
+proc partitions_below {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 1
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set count 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            incr count [partitions_below [$load getInst]]
+        }
+    }
+    return $count
+}
+
+# Trunk pins
+# The tree builder may split the port's net into several branches, and the partitions' leaf buffers may
+# share a net with register branches. The walk follows the buffers that lead to a partition, stops at a
+# buffer that drives a partition directly, and takes every other load on the way as a trunk pin of the
+# register tree.
+set trunks [dict create]
+set leaves 0
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[[$load getInst] getMaster] isBlock] && [$load isInputSignal]} {
-                return 1
+        set inst [$iterm getInst]
+        set below [partitions_below $inst]
+        if {$below == 0} {
+            dict lappend trunks [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+        } elseif {[[$inst getMaster] isBlock]} {
+            incr leaves
+        } else {
+            set drives_partition 0
+            foreach load [[output_net $inst] getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                    set drives_partition 1
+                }
+            }
+            if {$drives_partition} {
+                incr leaves $below
+            } else {
+                lappend pending [output_net $inst]
             }
         }
     }
-    return 0
+}
+if {$leaves != 4} {
+    utl::error FLW 990 "the walk from the clock port reached $leaves partition clock pins, not 4"
+}
+if {![dict size $trunks]} {
+    utl::error FLW 991 "the clock tree has no register branch beside the partitions"
 }
 
-set trunk {}
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && ![drives_partition [$iterm getInst]]} {
-        lappend trunk [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# One delay buffer on each net that carries trunk pins
+set index 0
+dict for {net_name pins} $trunks {
+    set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] \
+        -buffer_name clkbuf_register_delay_$index -net_name clknet_register_delay_$index]
+    foreach iterm [$delay getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setSigType CLOCK
+        }
     }
+    puts "register tree behind [$delay getName] on [llength $pins] trunk pins of $net_name"
+    incr index
 }
-if {![llength $trunk]} {
-    utl::error FLW 991 "the root buffer [$root getName] drives no register tree beside the partitions"
-}
-
-set delay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $trunk] \
-    -buffer_name clkbuf_register_delay -net_name clknet_register_delay]
-foreach iterm [$delay getITerms] {
-    if {[$iterm isOutputSignal]} {
-        [$iterm getNet] setSigType CLOCK
-    }
-}
-puts "register tree behind [$delay getName] on [llength $trunk] trunk pins of [$root getName]"
 
 source flow/scripts/cts_repair.tcl
