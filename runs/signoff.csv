@@ -1,24 +1,30 @@
 name,figure,value
-grebe,bench_channel_issue_pct,80.59
-grebe,bench_cycles,27269
+grebe,bench_channel_issue_pct,80.75
+grebe,bench_cycles,27367
 grebe,bench_idle_latency_max,8
-grebe,bench_starvation_read_latency_max,1295
-grebe,bench_window_end_ns,22774.1
-grebe,bench_window_start_ns,3797.5
-grebe,cell_area_um2,5337.21
+grebe,bench_scan_out_gating_cycles,27363
+grebe,bench_scan_out_gating_misses,0
+grebe,bench_scan_out_gating_pclk_cycles,2430
+grebe,bench_scan_out_low_after_shift,8
+grebe,bench_scan_out_ones_in_shift,0
+grebe,bench_scan_reset_lines_done,8
+grebe,bench_scan_shift_cycles,300
+grebe,bench_starvation_read_latency_max,1303
+grebe,bench_window_end_ns,22854
+grebe,bench_window_start_ns,3877.5
+grebe,cell_area_um2,5321.45
 grebe,core_area_um2,105305
 grebe,die_area_um2,106468
-grebe,excepted_endpoints,1120
-grebe,exceptions,20
-grebe,hold_slack_ns,0.009909
+grebe,excepted_endpoints,1054
+grebe,exceptions,18
+grebe,hold_slack_ns,0.007442
 grebe,max_delays_ns,10.8889
-grebe,multicycles,21
 grebe,period_ns,0.8889
-grebe,power_mw,109.964
-grebe,setup_slack_ns,0.079419
-grebe,synth_cells,32536
-grebe,timed_endpoints,30902
-grebe,wire_length_um,373138
+grebe,power_mw,107.935
+grebe,setup_slack_ns,0.053071
+grebe,synth_cells,32240
+grebe,timed_endpoints,30888
+grebe,wire_length_um,370265
 grebe_channel,bench_channel_issue_pct,80.75
 grebe_channel,bench_cycles,27367
 grebe_channel,bench_idle_latency_max,8
