@@ -994,6 +994,10 @@ same figures and the same netlists, and release 1.1 is declared from it
 Run 37 built release 2.0 in the working tree: both levels from synthesis to
 GDS with 0 router violations, the partition's whole sign-off passed (S21,
 setup +20.9 ps and hold +6.4 ps, a drop of 0.53% and 0.72%, 19.03 mW), and
-the top's slack groups gave +43.2 ps and +8.7 ps. The top's whole sign-off
-and the project's checks on the hierarchy had not finished when the work
-landed (``runs/37-release-2.0.rst``).
+the top's slack groups gave +43.2 ps and +8.7 ps (``runs/37-release-2.0.rst``).
+Run 38 added the gates on the top's own scan outputs and laid the top out
+again at 9068caa. In the working tree the partition passed its whole
+sign-off (S24), then the top (S25, setup +53.1 ps, hold +7.4 ps, drops of
+1.51% and 1.05%, 107.93 mW for the block), and ``make checks`` passed all 11
+checks (``runs/38-release-2.0-signoff.rst``). No release run from a clean
+checkout has been made.

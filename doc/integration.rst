@@ -33,11 +33,14 @@ records are in ``runs/``.
 Release 2.0 repairs four defects of the RTL and lays both levels out again,
 so every view changes: the partition's GDS, LEF, netlist, Liberty and SPEF,
 and the top's merged GDS, netlist, abstract and timing models. The ports,
-outlines, pin sides and floorplan are those of release 1.0. Its figures come
-from run 37, which ran in the working tree. The partition passed its whole
-sign-off there (S21), the top's had not finished, and no hand-off of release
-2.0 has been built yet, so the figures below are still those of release 1.1
-unless they name run 37. Release 1.2, the power work on release 1.1's
+outlines, pin sides and floorplan are those of release 1.0. Release 2.0 was
+signed off level by level in the working tree in run 38 (S24 for the
+partition, S25 for the top), not yet in a release run from a clean
+checkout. The tables below still give release 1.1's figures unless they
+name run 37 or 38. In run 38 the partition's power on the workload is 19.03
+mW (S24), its static drop 0.53% on VDD and 0.72% on VSS, flat timing across
+the hierarchy +20.9 ps setup and +6.4 ps hold, and the skew across the
+partition boundary 16.2 ps at the slow corner and 27.0 ps at the fast one. Release 1.2, the power work on release 1.1's
 partition, was not signed off and is not in release 2.0.
 
 Release 1.1 adds one gate in front of each scan output. Each of the 37

@@ -391,6 +391,26 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 38
+     - 9068caa, working tree (release 2.0)
+     - grebe_channel
+     - GDS and views, laid out again with the same abstract as run 37; whole sign-off S24: SIGNOFF PASS
+     - +20.9 at sign-off (+12.8 in the routed check)
+     - 0
+     - +6.4 fast at sign-off
+     - not read
+     - 0
+     - 10,856 at sign-off
+   * - 38
+     - 9068caa, working tree (release 2.0)
+     - grebe
+     - GDS merged with the partition; whole sign-off S23 failed on a stale pending row and an unjudged partition, S25: SIGNOFF PASS
+     - +53.1 at sign-off, +53.4 in the routed check
+     - 0
+     - +7.4 fast at sign-off (+10.2 in the routed check)
+     - not read
+     - 0
+     - 5,321 at sign-off
    * - 37
      - a7f1d82 (top), 027f1c4 (partition); sign-off at 2802350 (release 2.0)
      - grebe_channel
@@ -522,9 +542,9 @@ there. The router's lines of runs 12 to 16 are in
 ``tools/logs/partition_runs.txt``.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
-level, as ``signoff run --record`` wrote them (S6 and S7, the partition's rows
-written again unchanged in S10, the ECO's rows in S12); sign-off compares
-later runs with it.
+configuration, as ``signoff run --record`` wrote them (the partition's rows
+in S24 and the top's in S25 in run 38, the ECO's rows in S12, and the power
+work's in S19 and S20); sign-off compares later runs with it.
 
 Records
 -------
@@ -551,3 +571,4 @@ Records
 - ``35-release-1.1-signoff.rst`` (sign-off runs S16 to S18, release 1.1)
 - ``36-partition-power.rst`` (sign-off runs S19 and S20, release 1.2, with ``36-partition-power-tables.rst``)
 - ``37-release-2.0.rst`` (sign-off runs S21 and S22, release 2.0)
+- ``38-release-2.0-signoff.rst`` (sign-off runs S23 to S25, release 2.0)
