@@ -4,7 +4,10 @@ Grebe-MSC design review
 Two design reviews of the plan came before design work. Each worked concrete
 cases through the requirements and the plan, and nothing was run for either.
 Findings R1 to R12 come from the first review and S1 to S6 from the second, and
-every case in the table held for the plan. The fixes are in the specification
+every case in the table held for the plan. T1 held for the signed-off design
+of release 2.0 and is reproduced by its directed test. A third review, of the
+same kind, read the specification with the fix of T1 and found T2 to T4,
+which are open. The fixes are in the specification
 and the interface specification. The tests (testbench runs ``+test=NAME``) and
 flow runs named here cover the cases, and their results are kept with the run
 records, not in this table.
@@ -172,3 +175,41 @@ records, not in this table.
        of obstructions. This block's own top-level build keeps its router off
        them with a blockage used only in that build.
      - rule exception count, hand-off abstract check
+   * - T1
+     - critical
+     - Twelve banks of channel 1 each hold two ineligible writes to two rows,
+       older than an eligible write in a thirteenth bank, at tRRD 6. The
+       twelve banks reopen every tRC, faster than tRRD grants ACTs, so the
+       eligible write never gets an ACT after it times out, the write batch
+       never serves its oldest entry, and channel 3 waits in read mode in the
+       same way for the write that channel 1's writes wait for.
+     - While any bank is blocked, ACTs of the whole channel go only to
+       eligible demand entries of the current direction.
+     - ``+test=starvation``, two-channel and one-channel cases
+   * - T2
+     - major
+     - With refresh disabled, a write line that has issued two beats when the
+       mode turns to read keeps its row open in both modes. A timed-out read
+       of another row of that bank blocks it, but the read batch keeps
+       issuing in other banks, so none of its end conditions holds and the
+       read never issues.
+     - None yet. The PREab of each refresh ends the wait.
+     - not covered
+   * - T3
+     - major
+     - With refresh disabled, a same-ID write chain to one row of a blocked
+       bank has each line timed out by the time it becomes eligible. The next
+       line holds the row 7 cycles after the last WR of the one before, while
+       the PRE needs tWR + 1, so the timed-out write of another row never
+       gets its PRE.
+     - None yet. The PREab of each refresh ends the wait.
+     - not covered
+   * - T4
+     - minor
+     - At read and write batches of 4 commands, or at tRAS 110 and tRP 63,
+       a batch ends before the row of its oldest timed-out entry is open
+       again, and the other batch can reopen the bank for its own direction
+       every time.
+     - None yet. The progress argument of the specification holds only where
+       batches outlast the reopening of a row.
+     - not covered

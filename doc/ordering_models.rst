@@ -270,7 +270,10 @@ models follow the same readings.
    * - ACT
      - in a blocked bank the oldest timed-out entry of the current direction
        there, else the oldest entry of the current direction when one waits
-       for the bank, else the oldest entry, eligible or not
+       for the bank, else the oldest entry, eligible or not. While another
+       bank is blocked the channel gives ACTs only to eligible demand entries
+       of the current direction, which the one-bank pipeline model cannot
+       reach
    * - row slot
      - the current direction first while one of its entries wanted a row
        command in the previous cycle

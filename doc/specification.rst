@@ -264,6 +264,8 @@ candidate. Refresh, recovery and precharge-all take slot 0 ahead of any entry.
      - the next ACT goes only to
    * - blocked
      - a timed-out entry of the current direction
+   * - not blocked, while another bank is blocked
+     - an eligible demand entry of the current direction
    * - not blocked, with a demand entry of the current direction waiting in it
      - an entry of the current direction (a prefetch counts as a read)
    * - not blocked, otherwise
@@ -283,12 +285,22 @@ older entries of the other direction after a refresh or a turn. The flag that
 gives it the slot is registered to keep its reduction out of the grant path,
 and a stale flag costs at most a row slot.
 
-Timed-out entries take precedence within their own bank and only in their own
-direction, and across banks they rank by age like other entries. In a blocked
+Timed-out entries take precedence only in their own direction. In a blocked
 bank the open row is precharged as soon as its PRE timing allows, unless a
 started demand line or a timed-out hit of the current direction holds it, and
 the next ACT goes to the highest-ranked timed-out entry of the current
-direction in the bank. Hits of other entries to the bank are blocked. Started
+direction in the bank. Hits of other entries to the bank are blocked.
+
+The ACT spacings tRRD_S, tRRD_L and tFAW hold across all banks of the
+channel, so one blocked bank can lose every ACT to other banks. Take twelve
+banks, each with two ineligible writes to two rows, that are older than a
+timed-out write in a thirteenth bank, at tRRD 6 and tRC 50. Each of the twelve
+banks wants an ACT every tRC, which is more than one ACT in 6 cycles serves,
+so an older bank is ready at every ACT slot and the timed-out write never
+gets one. While any bank is blocked, the ACTs of the whole channel therefore
+go only to eligible demand entries of the current direction, which issue once
+their rows are open. Across banks the timed-out entries still rank by age
+among these, and PREs are not restricted. Started
 demand lines are exempt so that the four column commands of a line can issue
 on one open row. A started prefetch holds its row no longer than any other
 prefetch hit, so a prefetch never keeps a row from a demand request (finding
@@ -503,22 +515,54 @@ unretired, so there would be none. It would then be the backlog head, and the
 reservation gives it an entry. It is then the oldest entry of its direction in
 that window, and its age grows.
 
-Once it has reached its direction's age, a batch of the other direction ends
-as soon as that batch has served its own oldest entry, which the same
-argument lets issue. In a batch of its own direction, neither the age
-condition nor the low watermark ends the batch before it has issued, and a
-batch that ends by its length or by the 128-cycle condition is followed by
-another batch of its direction once the other batch has served its oldest
-entry. Once it has timed out, its bank is blocked while the channel is in its
-direction. The open row is then held only by started demand lines, which finish, and
-by timed-out hits of its direction, which are few and leave. The bank is
-precharged, and its next ACT goes to the highest-ranked timed-out entry of
-that direction in the bank, which is this request. Its hits are exempt and
-hold the row, and once its line has started it finishes. At the default
-settings a batch lasts far longer than reopening a row takes. Refresh
-interrupts this only for a bounded time. The request therefore retires, and
-by induction so does each later request. A full bucket, a full backlog or a
-full dispatch queue only stops the intake until this progress frees it.
+First take the oldest eligible demand entry E of the current direction in a
+channel, and let it time out. If its row is open it holds the row, and it is
+the highest-ranked ready entry once its timing allows, because every older
+entry of its direction is ineligible. Otherwise its bank is blocked, and its
+open row is held only by started demand lines, which finish, and by timed-out
+hits of its direction, which are eligible and leave. Entries that rank ahead
+of E are ineligible or of the other direction, and while a bank is blocked
+they take no ACT. They can take the row slot ahead of E only for a PRE, and
+each such PRE closes a bank that stays closed to them, so E's bank is
+precharged after at most one PRE for each other bank. Its next ACT goes to E,
+because E ranks first among the entries that may take an ACT. A younger entry
+can take one before it only in a cycle in which E cannot, because a grant-lag
+mask covers E's bank or the timing of E's own bank or bank group still runs.
+E's bank is not reopened meanwhile, and once its own timing has
+run, the other banks of its group are ready no sooner than E's, so this ends.
+E's hits are exempt and hold the row, and once its line has started it
+finishes. All of this holds for as long as the batch lasts.
+
+Now take the oldest unretired request again. Once it has reached its
+direction's age, a batch of the other direction ends as soon as that batch has
+served its own oldest eligible entry, which the paragraph above lets issue
+once that entry has timed out. In a batch of its own direction, neither the
+age condition nor the low watermark ends the batch before the request has
+issued, and a batch that ends by its length or by the 128-cycle condition is
+followed by another batch of its direction once the other batch has served
+its oldest entry. The request is the oldest eligible entry of its direction
+in its channel, so once it has timed out the paragraph above applies to it.
+At the default settings a batch lasts far longer than reopening a row takes.
+Refresh interrupts this only for a bounded time. The request therefore
+retires, and by induction so does each later request. A full bucket, a full
+backlog or a full dispatch queue only stops the intake until this progress
+frees it. Note that the argument needs the channel-wide ACT rule of the row
+picker, because the oldest eligible entry of a batch is in general younger
+than ineligible entries of other banks.
+
+The argument has two gaps that only refresh closes. A started demand line of
+the other direction holds its row in both modes, and it finishes only in a
+batch of its own direction, which a batch that keeps issuing in other banks
+may never give way to (design review T2). In a blocked bank, a chain of
+same-ID lines to the open row can hold the row for good, because each line
+of the chain has timed out by the time it becomes eligible, and the next line
+becomes eligible before the PRE timing after the last one allows a PRE (T3).
+The PREab of a refresh closes the row in both cases, and the next ACT then
+goes to the blocked entry or to an older timed-out entry of its bank, so with
+refresh enabled the wait is bounded by refresh intervals. With refresh
+disabled it is not bounded. The argument also needs batches and the 128-cycle
+condition to outlast the reopening of a row, which holds at the default
+settings but not at every legal one (T4).
 
 Model checking
 ~~~~~~~~~~~~~~

@@ -2,9 +2,10 @@
 // Refresh, recovery and precharge-all come first. Otherwise every entry whose
 // bank is precharged may take an ACT, and every entry whose bank holds another
 // row may take a PRE unless that row is held open. The highest-ranked of these
-// candidates wins, eligible or not, with the current direction first. A bank that a timed-out entry of the
-// current direction waits for gives its next ACT only to such an entry, and
-// its row is then held open only by the hits that are exempt from blocking.
+// candidates wins, eligible or not, with the current direction first. A bank
+// that a timed-out entry of the current direction waits for gives its next ACT
+// only to such an entry, and while any bank waits so, the ACTs of the whole
+// channel go only to eligible demand entries of the current direction.
 module grebe_channel_row_picker
   import grebe_pkg::*;
 #(
@@ -14,8 +15,10 @@ module grebe_channel_row_picker
   input  logic               rst_n,
 
   input  logic [ENTRIES-1:0] entry_valid,
+  input  logic [ENTRIES-1:0] entry_eligible,
   input  logic [ENTRIES-1:0] entry_hit,
   input  logic [ENTRIES-1:0] entry_write,
+  input  logic [ENTRIES-1:0] entry_prefetch,
   input  logic [ENTRIES-1:0] entry_timed_out,
   input  logic [3:0]         entry_bank [ENTRIES],
   input  logic [ENTRIES-1:0] ahead [ENTRIES],
@@ -61,6 +64,14 @@ module grebe_channel_row_picker
 
   assign blocking = blocking_bank[write_mode];
 
+  // The ACT spacings (tRRD_S, tRRD_L, tFAW) are shared by all banks, so a
+  // blocked bank's ACT can lose every slot to older entries of other banks
+  // that reopen as fast as tRC allows. While any bank is blocked, only eligible
+  // demand entries of the current direction take an ACT.
+  logic starving;
+
+  assign starving = |blocking;
+
   // bank flags
   logic [15:0] activate_possible;
   logic [15:0] precharge_possible;
@@ -95,12 +106,16 @@ module grebe_channel_row_picker
   logic [ENTRIES-1:0] wants_activate;
   logic               current_waiting;
 
+  logic [ENTRIES-1:0] issuable;
+
   for (genvar index = 0; index < ENTRIES; index++) begin : g_candidate
     logic [3:0] bank;
     logic       masked;
     logic       activate;
 
     assign bank = entry_bank[index];
+    assign issuable[index] = entry_eligible[index] && !entry_prefetch[index]
+                             && entry_write[index] == write_mode;
     assign wants_activate[index] = !bank_open[bank];
 
     // The lag masks are compared in each entry, beside the selection of its
@@ -114,7 +129,8 @@ module grebe_channel_row_picker
     assign activate = activate_possible[bank]
                       && (blocking[bank]
                           ? entry_timed_out[index] && entry_write[index] == write_mode
-                          : entry_write[index] == write_mode || !demand_bank[write_mode][bank]);
+                          : entry_write[index] == write_mode || !demand_bank[write_mode][bank])
+                      && (!starving || issuable[index]);
     assign wanted[index] = entry_valid[index] && !entry_hit[index]
                            && (activate || precharge_possible[bank]);
     assign current[index] = entry_write[index] == write_mode;
