@@ -3493,6 +3493,300 @@ module grebe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // activate_deadlock and activate_starvation: ineligible lines that take every ACT
+
+  // ACT and PRE of every bank, for the reports of these parts
+  longint activates [CHANNELS][BANKS];
+  longint precharges [CHANNELS][BANKS];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        activates[c][b] = 0;
+        precharges[c][b] = 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (armed && phy_row_valid[c] && phy_row_cmd[2*c +: 2] == CMD_ACT) begin
+        activates[c][phy_row_bank[4*c +: 4]]++;
+      end
+      if (armed && phy_row_valid[c] && phy_row_cmd[2*c +: 2] == CMD_PRE) begin
+        precharges[c][phy_row_bank[4*c +: 4]]++;
+      end
+    end
+  end
+
+  function automatic longint channel_activates(int c);
+    longint total;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) total += activates[c][b];
+    return total;
+  endfunction
+
+  function automatic longint channel_precharges(int c);
+    longint total;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) total += precharges[c][b];
+    return total;
+  endfunction
+
+  // Lines that a part waits for. A last completion marks the oldest unfinished line of its
+  // direction, ID and address, since lines of one ID finish in order.
+  typedef struct {
+    logic        write;
+    logic [9:0]  id;
+    logic [39:0] address;
+    logic        done;
+  } tracked_line_t;
+
+  tracked_line_t tracked_lines [$];
+
+  always @(posedge clk) begin
+    int count;
+    count = tracked_lines.size();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (armed && cpl_valid[c] && cpl_last[c] && !cpl_prefetch[c]) begin
+        for (int k = 0; k < count; k++) begin
+          if (!tracked_lines[k].done && tracked_lines[k].write == cpl_write[c]
+              && tracked_lines[k].id == cpl_id[10*c +: 10]
+              && line_of(tracked_lines[k].address) == cpl_line[33*c +: 33]) begin
+            tracked_lines[k].done = 1'b1;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic send_tracked(logic write, int channel, int bank_group, int bank, int row,
+                              int column, logic [9:0] id);
+    logic [39:0] address;
+    address = address_of(channel, bank_group, bank, row, column);
+    tracked_lines.push_back('{write, id, address, 1'b0});
+    if (write) send_write(address, id);
+    else send_read(address, id);
+  endtask
+
+  function automatic int tracked_unfinished();
+    int count;
+    int left;
+    count = tracked_lines.size();
+    left = 0;
+    for (int k = 0; k < count; k++) begin
+      if (!tracked_lines[k].done) left++;
+    end
+    return left;
+  endfunction
+
+  // Prints every unfinished line and returns their count by channel, direction and ID.
+  function automatic string report_unfinished();
+    int count;
+    int key;
+    int group_channel;
+    int channel;
+    int lines [int];
+    placement_t placement;
+    string summary;
+    string kind;
+    count = tracked_lines.size();
+    for (int k = 0; k < count; k++) begin
+      if (!tracked_lines[k].done) begin
+        placement = place(line_of(tracked_lines[k].address), working_map);
+        $display("unfinished: %s ID 0x%h, channel %0d, bank %0d, row 0x%h, line %0d",
+                 direction(tracked_lines[k].write), tracked_lines[k].id, placement.channel,
+                 bank_index(placement), placement.row, placement.column);
+        key = 2048 * int'(placement.channel) + 1024 * int'(tracked_lines[k].write)
+              + int'(tracked_lines[k].id);
+        if (lines.exists(key)) lines[key]++;
+        else lines[key] = 1;
+      end
+    end
+    summary = "";
+    channel = -1;
+    foreach (lines[group]) begin
+      group_channel = group / 2048;
+      if (group_channel != channel) begin
+        if (channel >= 0) summary = {summary, "; "};
+        summary = {summary, $sformatf("channel %0d: ", group_channel)};
+        channel = group_channel;
+      end else begin
+        summary = {summary, ", "};
+      end
+      kind = direction(1'((group / 1024) % 2));
+      if (lines[group] > 1) kind = {kind, "s"};
+      summary = {summary, $sformatf("%0d %s of ID 0x%h", lines[group], kind, 10'(group % 1024))};
+    end
+    return summary;
+  endfunction
+
+  // Bank b of the spread runs, b = 0 to 11: bank group b mod 4, and bank 0, 2 or 3 for b
+  // from 0, 4 or 8.
+  localparam int SPREAD_BANKS = 12;
+
+  function automatic int spread_bank(int b);
+    if (b < 4) return 0;
+    if (b < 8) return 2;
+    return 3;
+  endfunction
+
+  // Channel 1 holds 24 writes of AWID 2 behind one in channel 3, and channel 3 holds 24
+  // reads of ARID 1 behind one in channel 1. These waiting lines cover 12 banks of each
+  // channel and can take every ACT that a tRRD of 6 allows, so the eligible lines of
+  // both channels get their rows only once they have timed out. If the timeout does not
+  // win them the ACT, each channel waits for the other for good.
+  localparam int DEADLOCK_LIMIT_CYCLES = 20000;
+
+  task automatic run_activate_deadlock();
+    timing_t set;
+    longint start;
+    longint activates_before [CHANNELS];
+    longint precharges_before [CHANNELS];
+    longint columns_before [CHANNELS];
+    int left;
+    string summary;
+    watchdog_cycles = cycle + 30000;
+    set = default_timing();
+    set.t_rrd_s = 6;
+    set.t_rrd_l = 6;
+    start_scheduler(set, 1'b1, 0, 1'b0, 1'b0);
+    tracked_lines.delete();
+    for (int c = 0; c < CHANNELS; c++) begin
+      activates_before[c] = channel_activates(c);
+      precharges_before[c] = channel_precharges(c);
+      columns_before[c] = column_count[c];
+    end
+    start = cycle;
+
+    // AWID 2: one row of channel 0, then channel 3, then two rows in each of 12 banks of channel 1
+    for (int k = 0; k < 40; k++) send_tracked(1'b1, 0, 2, 3, 'h500, k % 16, 10'h002);
+    wait_cycles(20);
+    send_tracked(1'b1, 3, 0, 0, 'h330, 0, 10'h002);
+    wait_cycles(10);
+    for (int b = 0; b < SPREAD_BANKS; b++) begin
+      send_tracked(1'b1, 1, b % 4, spread_bank(b), 'h100 + 16 * b, 0, 10'h002);
+      send_tracked(1'b1, 1, b % 4, spread_bank(b), 'h101 + 16 * b, 0, 10'h002);
+    end
+    wait_cycles(150);
+
+    // bank 1 of channel 1: a write of another ID, then the read that channel 3 waits for
+    send_tracked(1'b1, 1, 0, 1, 'h700, 0, 10'h004);
+    wait_cycles(40);
+    send_tracked(1'b0, 1, 0, 1, 'h710, 0, 10'h001);
+    wait_cycles(20);
+
+    // ARID 1 over 12 banks of channel 3, then a read of another ID in its bank 1
+    for (int b = 0; b < SPREAD_BANKS; b++) begin
+      send_tracked(1'b0, 3, b % 4, spread_bank(b), 'h200 + 16 * b, 0, 10'h001);
+      send_tracked(1'b0, 3, b % 4, spread_bank(b), 'h201 + 16 * b, 0, 10'h001);
+    end
+    wait_cycles(150);
+    send_tracked(1'b0, 3, 0, 1, 'h800, 0, 10'h003);
+
+    while (tracked_unfinished() > 0 && cycle - start <= DEADLOCK_LIMIT_CYCLES) @(posedge clk);
+    left = tracked_unfinished();
+    if (left > 0) begin
+      summary = report_unfinished();
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("channel %0d since the first request: %0d ACT, %0d PRE, %0d RD or WR", c,
+                 channel_activates(c) - activates_before[c],
+                 channel_precharges(c) - precharges_before[c], column_count[c] - columns_before[c]);
+      end
+      fail("progress", $sformatf("%0d of %0d lines unfinished %0d cycles after the first was sent (%s)",
+                                 left, tracked_lines.size(), DEADLOCK_LIMIT_CYCLES, summary));
+      return;
+    end
+    $display("activate deadlock: all %0d lines finished after %0d cycles", tracked_lines.size(),
+             cycle - start);
+    wait_drained(2000);
+  endtask
+
+  // Channel 0 holds a read and a write on two rows of each of banks 0 and 4, whose
+  // predecessors end same-ID runs in channels 1 and 2, and later an eligible write alone
+  // in bank 8. At tRAS 6, tRP 2 and tRC 10 each of banks 0 and 4 is ready for an ACT
+  // again whenever tRRD (6) next allows one, and the other direction precharges the
+  // rows in between, so the older lines can take every ACT from the eligible write.
+  //
+  // Each line of a run is a row miss in its bank, which waits tRTP + 1 or tWR + 1, tRP,
+  // tRCD and three tCCD_L after the line before, so a run of 32 lines lasts at least
+  // 31 x 31 cycles, far longer than the check. We allow the write 200 cycles from being
+  // sent. Its age of 2 units (at most 32 cycles), the insertion, the turn to write mode,
+  // two ACT slots of tRRD, tRCD and its four WR come to about 80.
+  localparam int HOLD_LINES = 32;
+  localparam int STARVED_WRITE_LIMIT_CYCLES = 200;
+
+  task automatic run_activate_starvation();
+    timing_t set;
+    longint sent;
+    logic [9:0] hold_ids [4];
+    longint hold_before [4];
+    longint activates_before [BANKS];
+    longint precharges_before [BANKS];
+    longint row_commands;
+    watchdog_cycles = cycle + 20000;
+    set = default_timing();
+    set.t_rrd_s = 6;
+    set.t_rrd_l = 6;
+    set.t_faw = 8;
+    set.t_ras = 6;
+    set.t_rp = 2;
+    set.t_rc = 10;
+    register_write(REG_SCHED0, 32'h0000_0001);
+    register_write(REG_SCHED2, 32'h0040_4002);
+    start_scheduler(set, 1'b0, 0, 1'b0, 1'b0);
+
+    // reads of ARID 0x011 and 0x012, writes of AWID 0x013 and 0x014
+    hold_ids = '{10'h011, 10'h012, 10'h013, 10'h014};
+    for (int r = 0; r < 4; r++) hold_before[r] = lines_done[r / 2][hold_ids[r]];
+
+    // same-ID runs on alternating rows of one bank each
+    for (int k = 0; k < HOLD_LINES; k++) begin
+      send_read(address_of(1, 0, 0, 'h20 + k % 2, k % 16), hold_ids[0]);
+      send_read(address_of(1, 1, 0, 'h22 + k % 2, k % 16), hold_ids[1]);
+      send_write(address_of(2, 0, 0, 'h24 + k % 2, k % 16), hold_ids[2]);
+      send_write(address_of(2, 1, 0, 'h26 + k % 2, k % 16), hold_ids[3]);
+    end
+
+    // their successors in banks 0 and 4 of channel 0
+    send_read(address_of(0, 0, 0, 'h30, 0), hold_ids[0]);
+    send_write(address_of(0, 0, 0, 'h31, 0), hold_ids[2]);
+    send_read(address_of(0, 1, 0, 'h32, 0), hold_ids[1]);
+    send_write(address_of(0, 1, 0, 'h33, 0), hold_ids[3]);
+    while (read_queue.size() > 0 || write_queue.size() > 0) @(posedge clk);
+    wait_cycles(100);
+
+    // the eligible write in bank 8
+    for (int b = 0; b < BANKS; b++) begin
+      activates_before[b] = activates[0][b];
+      precharges_before[b] = precharges[0][b];
+    end
+    sent = cycle;
+    send_write(address_of(0, 2, 0, 'h34, 0), 10'h015);
+    while (last_line_done[1][10'h015] <= sent && cycle - sent <= STARVED_WRITE_LIMIT_CYCLES) begin
+      @(posedge clk);
+    end
+    row_commands = activates[0][0] - activates_before[0] + activates[0][4] - activates_before[4];
+    if (last_line_done[1][10'h015] <= sent) begin
+      fail("starvation", $sformatf("the eligible write in bank 8 of channel 0 unfinished %0d cycles after it was sent, while banks 0 and 4 took %0d ACT and %0d PRE and bank 8 %0d ACT",
+                                   STARVED_WRITE_LIMIT_CYCLES, row_commands,
+                                   precharges[0][0] - precharges_before[0] + precharges[0][4]
+                                   - precharges_before[4], activates[0][8] - activates_before[8]));
+      return;
+    end
+    $display("activate starvation: the write in bank 8 finished after %0d cycles, while banks 0 and 4 took %0d ACT",
+             last_line_done[1][10'h015] - sent, row_commands);
+    for (int r = 0; r < 4; r++) begin
+      if (lines_done[r / 2][hold_ids[r]] - hold_before[r] >= HOLD_LINES) begin
+        fail("starvation", $sformatf("the run of ID 0x%h finished before the write in bank 8, so its successor in channel 0 was eligible",
+                                     hold_ids[r]));
+      end
+    end
+    wait_drained(5000);
+  endtask
+
+  // ------------------------------------------------------------------
   // refresh_zero_timing: tRP and tRFCab at 0, which act as 1
 
   // The row picker takes no row command in the cycle after a PREab or REFab, so a tRP or
@@ -3882,6 +4176,10 @@ module grebe_tb;
         run_starvation();
         start_over();
         run_blocked_bank_prefetch();
+        start_over();
+        run_activate_deadlock();
+        start_over();
+        run_activate_starvation();
       end
       "refresh_modes": begin
         run_refresh_modes();
