@@ -544,7 +544,12 @@ there. The router's lines of runs 12 to 16 are in
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 configuration, as ``signoff run --record`` wrote them (the partition's rows
 in S24 and the top's in S25 in run 38, the ECO's rows in S12, and the power
-work's in S19 and S20); sign-off compares later runs with it.
+work's in S19 and S20); sign-off compares later runs with it. Run 39's
+``--only slack,power,placement,routing --record`` runs renewed the slack,
+area and wire-length figures of both levels and the partition's power (S26,
+S27). The top's power figure stays S25's whole-run figure, because a run of
+the top's power check alone counts only the top's own logic (31.79 mW in
+S27).
 
 Records
 -------
