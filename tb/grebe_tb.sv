@@ -1980,9 +1980,24 @@ module grebe_tb;
 
   localparam int LATENCY_PROBES = 32;
 
+  // wait until a channel is idle as the latency monitor defines it
+  task automatic wait_channel_idle(int channel);
+    longint settle;
+    settle = longint'(settle_cycles(current_timing()));
+    while (cycle - last_command_cycle[channel] <= settle
+           || cycle - last_refresh_cycle[channel] <= longint'(current_timing().t_rfcab) + settle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // The probes share the AXI ports with channel 1, so a write can wait out a whole read
+  // batch of channel 1 (about 800 cycles) before its handshake. A probe is therefore sent
+  // only once the previous probe of its channel has finished and the channel is idle,
+  // or it could arrive together with that probe and find the channel busy.
   task automatic run_latency_idle();
     int channel;
     int row;
+    longint sent [LATENCY_PROBES];
     watchdog_cycles = 40000;
     start_scheduler(default_timing(), 1'b0, 0, 1'b0, 1'b0);
     saturate = 1'b1;
@@ -1991,6 +2006,12 @@ module grebe_tb;
       channel = (probe % 3 == 0) ? 0 : (probe % 3 == 1 ? 2 : 3);
       // per channel: a closed bank, the open row again, then another row of that bank
       row = 140 + (probe / 3) / 3 * 2 + ((probe / 3) % 3 == 2 ? 1 : 0);
+      if (probe >= 3) begin
+        wait_line_done((probe - 3) % 2 == 1, 10'((probe - 3) % 16), sent[probe - 3], 5000,
+                       "idle-latency probe");
+      end
+      wait_channel_idle(channel);
+      sent[probe] = cycle;
       if (probe % 2 == 0) send_read(address_of(channel, 1, 2, row, probe % 16), 10'(probe % 16));
       else send_write(address_of(channel, 1, 2, row, probe % 16), 10'(probe % 16));
       wait_cycles(120);
@@ -2000,7 +2021,7 @@ module grebe_tb;
     $display("FIGURE idle_latency_max %0d", latency_max);
     $display("idle latency: %0d requests measured, %0d excused, longest %0d cycles", latency_measured,
              latency_excused, latency_max);
-    if (latency_measured < LATENCY_PROBES - 4) begin
+    if (latency_measured < LATENCY_PROBES) begin
       fail("idle latency", $sformatf("only %0d of %0d requests met an idle channel", latency_measured,
                                      LATENCY_PROBES));
     end
