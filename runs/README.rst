@@ -391,6 +391,46 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 39
+     - c79ab41, working tree
+     - grebe_channel
+     - GDS and views; sign-off S26 (slack, power, placement, routing, ``--record``)
+     - +18.3 at sign-off (+10.9 in the routed check)
+     - 0
+     - +6.3 fast at sign-off (+9.1 in the routed check)
+     - not read
+     - 0
+     - 10,863 at sign-off
+   * - 39
+     - c79ab41, working tree
+     - grebe
+     - GDS merged with the partition; sign-off S27 (slack, power, placement, routing, ``--record``)
+     - +38.3 at sign-off (+26.7 in the routed check)
+     - 0
+     - +9.1 fast at sign-off (+10.2 in the routed check)
+     - not read
+     - 0
+     - 5,317 at sign-off
+   * - 39
+     - 696e5cc, clean checkout and empty build folder, release bars (release 2.1)
+     - grebe_channel
+     - GDS, views, whole sign-off S28: SIGNOFF FAIL on ``gatesim`` (``latency_idle`` from one random start)
+     - +18.3 at sign-off
+     - 0
+     - +6.3 fast at sign-off
+     - not read
+     - 0
+     - 10,863 at sign-off
+   * - 39
+     - 696e5cc, clean checkout and empty build folder, release bars (release 2.1)
+     - grebe
+     - GDS merged with the partition, whole sign-off S29: SIGNOFF FAIL on ``gatesim`` (``latency_idle`` from one random start) and ``levels``
+     - +38.3 at sign-off
+     - 0
+     - +9.1 fast at sign-off
+     - not read
+     - 0
+     - 5,317 at sign-off
    * - 38
      - 9068caa, working tree (release 2.0)
      - grebe_channel
@@ -577,3 +617,4 @@ Records
 - ``36-partition-power.rst`` (sign-off runs S19 and S20, release 1.2, with ``36-partition-power-tables.rst``)
 - ``37-release-2.0.rst`` (sign-off runs S21 and S22, release 2.0)
 - ``38-release-2.0-signoff.rst`` (sign-off runs S23 to S25, release 2.0)
+- ``39-act-slot-repair.rst`` (sign-off runs S26 to S29, release 2.1)
