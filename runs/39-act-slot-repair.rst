@@ -202,7 +202,22 @@ workload, lowest channel               80.75%            80.66%
 Mutant 98 is new among the top's survivors. Whether S25 drew the same
 mutant under that number was not checked, and it has no better test yet.
 
-CHECKS
+``make checks`` then passed all 11 checks on S28's and S29's databases, and
+``make signoff`` ended at 12:09 with exit status 2 on the two verdicts:
+
+==================================  ============================================
+check                               run 39
+==================================  ============================================
+flat timing, slow corner            setup +18.3 ps, hold +17.2 ps (func); setup +219.1 ps, hold +17.2 ps (shift)
+flat timing, fast corner            setup +225.4 ps, hold +6.4 ps (func); setup +553.8 ps, hold +6.4 ps (shift)
+skew across the partition boundary  24.8 ps (slow), 39.1 ps (fast)
+utilization, partition              57.3% (65.1% with padding and halos)
+channels                            6.18 um
+SLVT share                          23.9% partition, 2.8% top
+rule exceptions                     0, 0, 0 at both levels
+scan shift                          8 of 8 and 37 of 37 chains
+four-state                          0 unknown control outputs in ``reset_core``
+==================================  ============================================
 
 Not done: the release run with the repaired bench, the gate-level runs of
 ``latency_idle`` with it, ``make handoff`` and ``make handoff-readback`` on
