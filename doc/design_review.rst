@@ -6,8 +6,9 @@ cases through the requirements and the plan, and nothing was run for either.
 Findings R1 to R12 come from the first review and S1 to S6 from the second, and
 every case in the table held for the plan. T1 held for the signed-off design
 of release 2.0 and is reproduced by its directed test. A third review, of the
-same kind, read the specification with the fix of T1 and found T2 to T4,
-which are open. The fixes are in the specification
+same kind, read the specification with the fix of T1 and found T2 to T4.
+T2 and T3 are fixed and reproduced by directed tests, and T4 is open. The
+fixes are in the specification
 and the interface specification. The tests (testbench runs ``+test=NAME``) and
 flow runs named here cover the cases, and their results are kept with the run
 records, not in this table.
@@ -193,8 +194,10 @@ records, not in this table.
        of another row of that bank blocks it, but the read batch keeps
        issuing in other banks, so none of its end conditions holds and the
        read never issues.
-     - None yet. The PREab of each refresh ends the wait.
-     - not covered
+     - In a blocked bank only started lines of the current direction hold
+       the row, so the bank is precharged for the timed-out read and the
+       write's remaining beats follow in a later write batch.
+     - ``+test=starvation``, part ``started_other``
    * - T3
      - major
      - With refresh disabled, a same-ID write chain to one row of a blocked
@@ -202,8 +205,11 @@ records, not in this table.
        line holds the row 7 cycles after the last WR of the one before, while
        the PRE needs tWR + 1, so the timed-out write of another row never
        gets its PRE.
-     - None yet. The PREab of each refresh ends the wait.
-     - not covered
+     - A blocked bank finishes at most 16 lines after each ACT to it. Then
+       timed-out hits no longer hold its row or take column commands there,
+       and the bank is precharged for the timed-out write once its started
+       lines have finished.
+     - ``+test=starvation``, part ``chain_hold``
    * - T4
      - minor
      - At read and write batches of 4 commands, or at tRAS 110 and tRP 63,

@@ -364,9 +364,12 @@ beat 3.
 
 The four beats address the same row, but other commands can come between
 them. No PRE for another request closes the row of a demand line that has
-started. A refresh or a precharge-all can close it after some beats, and a
-change of direction holds the remaining beats back when they cannot issue
-within the 64 cycles that a turn waits for them. A prefetch line that has
+started while the channel is in the line's direction. A refresh or a
+precharge-all can close it after some beats, and a change of direction holds
+the remaining beats back when they cannot issue within the 64 cycles that a
+turn waits for them. In the new direction, a PRE for a request that needs
+another row of the bank can then close the line's row, and the remaining
+beats follow once the row is open again in a batch of the line's direction. A prefetch line that has
 started keeps its row only in read mode while no demand entry is ready, and a
 turn does not wait for it, so a WR to the same line, or a PRE for a demand
 request, can come between its beats. The remaining beats then follow once the

@@ -251,11 +251,13 @@ candidate. Refresh, recovery and precharge-all take slot 0 ahead of any entry.
      - the open row is held by
    * - not blocked
      - an eligible demand hit of the current direction, a started demand
-       line of either direction, a column command to the bank in the last 8
+       line of the current direction, a column command to the bank in the last 8
        cycles, and in read mode a prefetch hit, started or not, while no
        demand entry was ready in the previous cycle
    * - blocked
-     - a started demand line, or a timed-out hit of the current direction
+     - a started demand line of the current direction, or a timed-out hit of
+       the current direction until the bank has finished 16 lines since its
+       last ACT
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,25 @@ started demand line or a timed-out hit of the current direction holds it, and
 the next ACT goes to the highest-ranked timed-out entry of the current
 direction in the bank. Hits of other entries to the bank are blocked.
 
+A blocked bank finishes at most 16 lines after each ACT to it. Once it has,
+timed-out hits no longer hold its row or take column commands there, so the
+bank is precharged as soon as its started lines have finished and the PRE
+timing allows. This bounds a chain of same-ID lines to the open row. Each line
+of such a chain may have waited past the starvation age by the time its
+predecessor retires, so it times out as soon as it becomes eligible, 7 cycles
+after the last column command of the line before. A PRE needs tWR + 1 cycles
+after a WR (21 at the default timing set), so without the bound the chain
+would keep the blocked entry from its PRE for as long as the chain lasts.
+Sixteen lines are the lines of one row, so an ordinary stream through a row
+is not cut short. The count restarts whenever the bank is not blocked.
+
+A started line of the other direction does not hold its row either. It cannot
+finish before the mode turns, and a batch that keeps issuing in other banks
+may never turn while its oldest entry waits for that bank. The bank is
+precharged when the current direction needs another row of it, and the line's
+remaining beats follow in a later batch of its direction once its row is open
+again.
+
 The ACT spacings tRRD_S, tRRD_L and tFAW hold across all banks of the
 channel, so one blocked bank can lose every ACT to other banks. Take twelve
 banks, each with two ineligible writes to two rows, that are older than a
@@ -301,8 +322,8 @@ gets one. While any bank is blocked, the ACTs of the whole channel therefore
 go only to eligible demand entries of the current direction, which issue once
 their rows are open. Across banks the timed-out entries still rank by age
 among these, and PREs are not restricted. Started
-demand lines are exempt so that the four column commands of a line can issue
-on one open row. A started prefetch holds its row no longer than any other
+demand lines of the current direction are exempt so that the four column
+commands of a line can issue on one open row. A started prefetch holds its row no longer than any other
 prefetch hit, so a prefetch never keeps a row from a demand request (finding
 R3). In a blocked bank its remaining beats wait until the row is open again.
 The column picker exempts exactly the hits that hold the row in the row
@@ -324,7 +345,9 @@ registered PREab or REFab, and the bank group of the registered column grant.
 The row picker masks the banks of both registered grants and every bank after
 a registered PREab or REFab, and grants no ACT in the cycle after an ACT. The
 counters load one less than the programmed value, because they start one
-cycle late.
+cycle late. The per-bank flags of started lines and timed-out hits are kept for
+the current direction alone, and in the first cycle of a new mode they still
+describe the old one, so the row picker grants no row command in that cycle.
 
 The spacings that apply across the whole channel have no mask. When tCCD_S,
 tWTR_S or tRTW is 2 or more, the cycle after a column grant is closed to the
@@ -446,12 +469,11 @@ window's age counts serve for the age conditions.
 The wait for started lines keeps the four column commands of a demand line
 together across a turn. A line that cannot finish within 64 cycles, because
 refresh or a disabled scheduler holds the grants, is still open when the mode
-changes. A started demand line holds its row in both directions, so it can
-hold a row that the
-new batch needs, and the 128-cycle condition then gives the channel back so
-that the line can finish. Without it the pipeline model finds a channel that
-stops for good in that case. The condition is longer than reopening a row, so that a batch
-that waits for its rows after a refresh is not taken for stalled.
+changes. A started demand line holds its row only in its own direction, so
+the new batch can precharge the bank when it needs another row of it, and the
+line's remaining beats follow in a later batch of its direction. The 128-cycle
+condition is longer than reopening a row, so that a batch that waits for its
+rows after a refresh is not taken for stalled.
 
 Refresh and precharge
 ~~~~~~~~~~~~~~~~~~~~~
@@ -516,22 +538,26 @@ reservation gives it an entry. It is then the oldest entry of its direction in
 that window, and its age grows.
 
 First take the oldest eligible demand entry E of the current direction in a
-channel, and let it time out. If its row is open it holds the row, and it is
-the highest-ranked ready entry once its timing allows, because every older
-entry of its direction is ineligible. Otherwise its bank is blocked, and its
-open row is held only by started demand lines, which finish, and by timed-out
-hits of its direction, which are eligible and leave. Entries that rank ahead
-of E are ineligible or of the other direction, and while a bank is blocked
-they take no ACT. They can take the row slot ahead of E only for a PRE, and
-each such PRE closes a bank that stays closed to them, so E's bank is
-precharged after at most one PRE for each other bank. Its next ACT goes to E,
-because E ranks first among the entries that may take an ACT. A younger entry
-can take one before it only in a cycle in which E cannot, because a grant-lag
-mask covers E's bank or the timing of E's own bank or bank group still runs.
-E's bank is not reopened meanwhile, and once its own timing has
-run, the other banks of its group are ready no sooner than E's, so this ends.
-E's hits are exempt and hold the row, and once its line has started it
-finishes. All of this holds for as long as the batch lasts.
+channel, and let it time out. If its row is open and E holds it, E is the
+highest-ranked ready entry once its timing allows, because every older entry
+of its direction is ineligible. E holds its open row when the bank is not
+blocked, or while the bank's count of 16 lines runs. Otherwise the bank is
+blocked, by E or by a younger timed-out entry, and its open row is held only by
+started demand lines of its direction, which finish, and by timed-out hits of
+its direction for at most 16 lines, so a same-ID chain to the open row cannot
+hold it for good. A started line of the other direction does not hold the
+row. Entries that rank ahead of E are ineligible or of the other direction,
+and while a bank is blocked they take no ACT. They can take the row slot
+ahead of E only for a PRE, and each such PRE closes a bank that stays closed
+to them, so E's bank is precharged after at most one PRE for each other bank.
+Its next ACT goes to E, because E ranks first among the entries that may take
+an ACT. A younger entry can take one before it only in a cycle in which E
+cannot, because a grant-lag mask covers E's bank or the timing of E's own bank
+or bank group still runs. E's bank is not reopened meanwhile, and once its own
+timing has run, the other banks of its group are ready no sooner than E's, so
+this ends. The ACT restarts the bank's count, so E holds the row as a
+timed-out hit, and once its line has started it finishes. All of this holds
+for as long as the batch lasts.
 
 Now take the oldest unretired request again. Once it has reached its
 direction's age, a batch of the other direction ends as soon as that batch has
@@ -543,26 +569,17 @@ followed by another batch of its direction once the other batch has served
 its oldest entry. The request is the oldest eligible entry of its direction
 in its channel, so once it has timed out the paragraph above applies to it.
 At the default settings a batch lasts far longer than reopening a row takes.
-Refresh interrupts this only for a bounded time. The request therefore
-retires, and by induction so does each later request. A full bucket, a full
+Refresh interrupts this only for a bounded time, and no step of the argument
+needs a refresh. The request therefore retires, and by induction so does each
+later request, with refresh enabled or disabled. A full bucket, a full
 backlog or a full dispatch queue only stops the intake until this progress
 frees it. Note that the argument needs the channel-wide ACT rule of the row
 picker, because the oldest eligible entry of a batch is in general younger
 than ineligible entries of other banks.
 
-The argument has two gaps that only refresh closes. A started demand line of
-the other direction holds its row in both modes, and it finishes only in a
-batch of its own direction, which a batch that keeps issuing in other banks
-may never give way to (design review T2). In a blocked bank, a chain of
-same-ID lines to the open row can hold the row for good, because each line
-of the chain has timed out by the time it becomes eligible, and the next line
-becomes eligible before the PRE timing after the last one allows a PRE (T3).
-The PREab of a refresh closes the row in both cases, and the next ACT then
-goes to the blocked entry or to an older timed-out entry of its bank, so with
-refresh enabled the wait is bounded by refresh intervals. With refresh
-disabled it is not bounded. The argument also needs batches and the 128-cycle
-condition to outlast the reopening of a row, which holds at the default
-settings but not at every legal one (T4).
+The argument needs batches and the 128-cycle condition to outlast the
+reopening of a row, which holds at the default settings but not at every legal
+one (design review T4).
 
 Model checking
 ~~~~~~~~~~~~~~

@@ -355,10 +355,13 @@ module grebe_channel
   logic [ENTRIES-1:0] entry_prefetch;
   logic [ENTRIES-1:0] entry_timed_out;
   logic [ENTRIES-1:0] entry_started;
+  logic [ENTRIES-1:0] entry_spent;
+  logic [ENTRIES-1:0] entry_blocked;
   logic [3:0]         entry_bank [ENTRIES];
   logic [ENTRIES-1:0] ahead [ENTRIES];
   logic [15:0]        blocking_bank [2];
-  logic [15:0]        timed_out_hit_bank [2];
+  logic [15:0]        timed_out_hit_bank;
+  logic [15:0]        spent_bank;
   logic [15:0]        started_hit_bank;
   logic [15:0]        demand_hit_bank [2];
   logic [15:0]        prefetch_hit_bank;
@@ -441,10 +444,13 @@ module grebe_channel
     .entry_prefetch(entry_prefetch),
     .entry_timed_out(entry_timed_out),
     .entry_started(entry_started),
+    .entry_spent(entry_spent),
+    .entry_blocked(entry_blocked),
     .entry_bank(entry_bank),
     .ahead(ahead),
     .blocking_bank(blocking_bank),
     .timed_out_hit_bank(timed_out_hit_bank),
+    .spent_bank(spent_bank),
     .started_hit_bank(started_hit_bank),
     .demand_hit_bank(demand_hit_bank),
     .prefetch_hit_bank(prefetch_hit_bank),
@@ -579,12 +585,13 @@ module grebe_channel
     .entry_prefetch(entry_prefetch),
     .entry_timed_out(entry_timed_out),
     .entry_started(entry_started),
+    .entry_spent(entry_spent),
+    .entry_blocked(entry_blocked),
     .entry_bank(entry_bank),
     .ahead(ahead),
     .write_mode(write_mode),
     .draining(draining),
     .hold(hold),
-    .blocking_bank(blocking_bank),
     .column_bank_ready(column_bank_ready),
     .read_group_ready(read_group_ready),
     .write_group_ready(write_group_ready),
@@ -612,6 +619,7 @@ module grebe_channel
     .entry_write(entry_write),
     .entry_prefetch(entry_prefetch),
     .entry_timed_out(entry_timed_out),
+    .entry_blocked(entry_blocked),
     .entry_bank(entry_bank),
     .ahead(ahead),
     .write_mode(write_mode),
@@ -619,6 +627,7 @@ module grebe_channel
     .demand_was_ready(demand_was_ready),
     .blocking_bank(blocking_bank),
     .timed_out_hit_bank(timed_out_hit_bank),
+    .spent_bank(spent_bank),
     .started_hit_bank(started_hit_bank),
     .demand_hit_bank(demand_hit_bank),
     .prefetch_hit_bank(prefetch_hit_bank),

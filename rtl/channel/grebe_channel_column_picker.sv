@@ -15,15 +15,16 @@ module grebe_channel_column_picker #(
   input  logic [ENTRIES-1:0] entry_hit,
   input  logic [ENTRIES-1:0] entry_write,
   input  logic [ENTRIES-1:0] entry_prefetch,
-  input  logic [ENTRIES-1:0] entry_timed_out,
   input  logic [ENTRIES-1:0] entry_started,
+  input  logic [ENTRIES-1:0] entry_timed_out,
+  input  logic [ENTRIES-1:0] entry_spent,
+  input  logic [ENTRIES-1:0] entry_blocked,
   input  logic [3:0]         entry_bank [ENTRIES],
   input  logic [ENTRIES-1:0] ahead [ENTRIES],
 
   input  logic               write_mode,
   input  logic               draining,
   input  logic               hold,
-  input  logic [15:0]        blocking_bank [2],
 
   // registered bank flags
   input  logic [15:0]        column_bank_ready,
@@ -75,12 +76,6 @@ module grebe_channel_column_picker #(
     end
   end
 
-  // Only a timed-out entry of the current direction blocks its bank, because
-  // one of the other direction cannot issue before the mode changes.
-  logic [15:0] blocking;
-
-  assign blocking = blocking_bank[write_mode];
-
   // ready vector
   logic [ENTRIES-1:0] ready;
   logic [ENTRIES-1:0] hit_ready;
@@ -91,14 +86,16 @@ module grebe_channel_column_picker #(
     logic masked;
 
     // A bank that a timed-out entry needs for another row takes no new hits,
-    // except those of a started demand line and of a timed-out entry of the
-    // current direction. These are the hits that hold the row in the row
-    // picker, so a blocked bank never gets PRE and a column command in one
-    // cycle. A started prefetch waits for the row to open again.
+    // except those of a started demand line and, until the bank has finished
+    // its budget of lines, of a timed-out entry of the current direction.
+    // These are the hits that hold the row in the row picker, so a blocked
+    // bank never gets PRE and a column command in one cycle. A started
+    // prefetch waits for the row to open again.
     assign exempt = (entry_started[index] && !entry_prefetch[index])
-                    || (entry_timed_out[index] && entry_write[index] == write_mode);
+                    || (entry_timed_out[index] && !entry_spent[index]
+                        && entry_write[index] == write_mode);
     assign hit_ready[index] = entry_valid[index] && entry_eligible[index] && entry_hit[index]
-                              && (!blocking[entry_bank[index]] || exempt);
+                              && (!entry_blocked[index] || exempt);
 
     // The lag masks are compared in each entry, beside the selection of its
     // bank's flags, to keep the grant decode out of the selection.

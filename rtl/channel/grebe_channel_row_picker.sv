@@ -4,8 +4,10 @@
 // row may take a PRE unless that row is held open. The highest-ranked of these
 // candidates wins, eligible or not, with the current direction first. A bank
 // that a timed-out entry of the current direction waits for gives its next ACT
-// only to such an entry, and while any bank waits so, the ACTs of the whole
-// channel go only to eligible demand entries of the current direction.
+// only to such an entry and keeps its row open only for started lines of that
+// direction and, for a budget of lines after each ACT, its timed-out hits.
+// While any bank waits so, the ACTs of the whole channel go only to eligible
+// demand entries of the current direction.
 module grebe_channel_row_picker
   import grebe_pkg::*;
 #(
@@ -20,6 +22,7 @@ module grebe_channel_row_picker
   input  logic [ENTRIES-1:0] entry_write,
   input  logic [ENTRIES-1:0] entry_prefetch,
   input  logic [ENTRIES-1:0] entry_timed_out,
+  input  logic [ENTRIES-1:0] entry_blocked,
   input  logic [3:0]         entry_bank [ENTRIES],
   input  logic [ENTRIES-1:0] ahead [ENTRIES],
 
@@ -29,7 +32,8 @@ module grebe_channel_row_picker
 
   // per-bank summaries of the window
   input  logic [15:0]        blocking_bank [2],
-  input  logic [15:0]        timed_out_hit_bank [2],
+  input  logic [15:0]        timed_out_hit_bank,
+  input  logic [15:0]        spent_bank,
   input  logic [15:0]        started_hit_bank,
   input  logic [15:0]        demand_hit_bank [2],
   input  logic [15:0]        prefetch_hit_bank,
@@ -83,13 +87,12 @@ module grebe_channel_row_picker
 
       activate_possible[bank] = !bank_open[bank] && activate_ready[bank];
 
-      // Hits that may issue hold a row: eligible demand hits of the current
-      // direction, in read mode prefetch hits while no demand entry was ready,
-      // and started lines of either direction. A recent column command holds
-      // it too, across the ordering gap between two lines of one ID. In a bank
-      // that a timed-out entry waits for, only the hits exempt from blocking
-      // hold it.
-      exempt_hit = started_hit_bank[bank] || timed_out_hit_bank[write_mode][bank];
+      // Hits that may issue hold a row: eligible demand hits and started lines
+      // of the current direction, and in read mode prefetch hits while no
+      // demand entry was ready. A recent column command holds it too, across
+      // the ordering gap between two lines of one ID. In a bank that a
+      // timed-out entry waits for, only the hits exempt from blocking hold it.
+      exempt_hit = started_hit_bank[bank] || (timed_out_hit_bank[bank] && !spent_bank[bank]);
       held_open = blocking[bank]
                   ? exempt_hit
                   : demand_hit_bank[write_mode][bank] || started_hit_bank[bank]
@@ -98,6 +101,21 @@ module grebe_channel_row_picker
       precharge_possible[bank] = bank_open[bank] && precharge_ready[bank] && !held_open;
     end
   end
+
+  // The summaries of the current direction still describe the old one in
+  // the first cycle of a new mode, so that cycle takes no row command.
+  logic previous_mode;
+  logic turned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_mode <= 1'b0;
+    end else begin
+      previous_mode <= write_mode;
+    end
+  end
+
+  assign turned = previous_mode != write_mode;
 
   // candidates
   logic [ENTRIES-1:0] wanted;
@@ -121,13 +139,13 @@ module grebe_channel_row_picker
     // The lag masks are compared in each entry, beside the selection of its
     // bank's flags, to keep the grant decode out of the selection.
     assign masked = (row_names_bank && bank == row_bank) || row_all_banks
-                    || (column_valid && bank == column_bank) || hold;
+                    || (column_valid && bank == column_bank) || hold || turned;
 
     // A bank that the current direction needs takes its ACT from that
     // direction, so that a row opened for the other one is not closed again
     // at once. A prefetch counts as a read.
     assign activate = activate_possible[bank]
-                      && (blocking[bank]
+                      && (entry_blocked[index]
                           ? entry_timed_out[index] && entry_write[index] == write_mode
                           : entry_write[index] == write_mode || !demand_bank[write_mode][bank])
                       && (!starving || issuable[index]);

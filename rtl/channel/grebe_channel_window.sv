@@ -4,6 +4,7 @@
 // cycle (beat count and release for a column grant, row-hit bits for ACT and
 // PRE). The per-bank summaries are registered from the next state of the
 // entries, so in each cycle they describe the entries as the pickers see them.
+// Those of the current direction alone take the mode of the cycle before.
 module grebe_channel_window
   import grebe_pkg::*;
 #(
@@ -61,12 +62,16 @@ module grebe_channel_window
   output logic [ENTRIES-1:0]       entry_prefetch,
   output logic [ENTRIES-1:0]       entry_timed_out,
   output logic [ENTRIES-1:0]       entry_started,
+  output logic [ENTRIES-1:0]       entry_spent,
+  output logic [ENTRIES-1:0]       entry_blocked,
   output logic [3:0]               entry_bank [ENTRIES],
   output logic [ENTRIES-1:0]       ahead [ENTRIES],
 
-  // per-bank summaries, index 0 for reads and 1 for writes
+  // per-bank summaries, index 0 for reads and 1 for writes, or of the
+  // current direction alone
   output logic [15:0]              blocking_bank [2],
-  output logic [15:0]              timed_out_hit_bank [2],
+  output logic [15:0]              timed_out_hit_bank,
+  output logic [15:0]              spent_bank,
   output logic [15:0]              started_hit_bank,
   output logic [15:0]              demand_hit_bank [2],
   output logic [15:0]              prefetch_hit_bank,
@@ -276,6 +281,11 @@ module grebe_channel_window
     // and a prefetch never does.
     assign kept_timed_out[index] = kept_valid[index] && kept_eligible[index] && !stored_prefetch
                                    && kept_age >= starve_age;
+
+    // Only a timed-out entry of the current direction blocks its bank, because
+    // one of the other direction cannot issue before the mode changes.
+    assign entry_blocked[index] = blocking_bank[write_mode][stored_bank];
+    assign entry_spent[index] = spent_bank[stored_bank];
     assign direction_age = stored_write ? write_age : read_age;
 
     always_ff @(posedge clk) begin
@@ -363,8 +373,7 @@ module grebe_channel_window
     if (!rst_n) begin
       blocking_bank[0] <= '0;
       blocking_bank[1] <= '0;
-      timed_out_hit_bank[0] <= '0;
-      timed_out_hit_bank[1] <= '0;
+      timed_out_hit_bank <= '0;
       started_hit_bank <= '0;
       demand_hit_bank[0] <= '0;
       demand_hit_bank[1] <= '0;
@@ -375,8 +384,7 @@ module grebe_channel_window
       for (int bank = 0; bank < 16; bank++) begin
         logic read_blocking;
         logic write_blocking;
-        logic read_timed_out_hit;
-        logic write_timed_out_hit;
+        logic timed_out_hit;
         logic started_hit;
         logic read_hit;
         logic write_hit;
@@ -387,8 +395,7 @@ module grebe_channel_window
         new_here = insert && new_bank == 4'(bank);
         read_blocking = new_here && new_timed_out && !new_hit && !insert_write;
         write_blocking = new_here && new_timed_out && !new_hit && insert_write;
-        read_timed_out_hit = new_here && new_timed_out && new_hit && !insert_write;
-        write_timed_out_hit = new_here && new_timed_out && new_hit && insert_write;
+        timed_out_hit = new_here && new_timed_out && new_hit && insert_write == write_mode;
         started_hit = 1'b0;
         read_hit = new_here && new_hit && new_demand && insert_eligible && !insert_write;
         write_hit = new_here && new_hit && insert_eligible && insert_write;
@@ -401,12 +408,12 @@ module grebe_channel_window
                             || (kept_timed_out[index] && !kept_hit[index] && !entry_write[index]);
             write_blocking = write_blocking
                              || (kept_timed_out[index] && !kept_hit[index] && entry_write[index]);
-            read_timed_out_hit = read_timed_out_hit
-                                 || (kept_timed_out[index] && kept_hit[index] && !entry_write[index]);
-            write_timed_out_hit = write_timed_out_hit
-                                  || (kept_timed_out[index] && kept_hit[index] && entry_write[index]);
+            timed_out_hit = timed_out_hit
+                            || (kept_timed_out[index] && kept_hit[index]
+                                && entry_write[index] == write_mode);
             started_hit = started_hit
-                          || (kept_started[index] && kept_hit[index] && !entry_prefetch[index]);
+                          || (kept_started[index] && kept_hit[index] && !entry_prefetch[index]
+                              && entry_write[index] == write_mode);
             read_hit = read_hit || (kept_hit[index] && kept_eligible[index]
                                     && !entry_prefetch[index] && !entry_write[index]);
             write_hit = write_hit || (kept_hit[index] && kept_eligible[index] && entry_write[index]);
@@ -417,8 +424,7 @@ module grebe_channel_window
         end
         blocking_bank[0][bank] <= read_blocking;
         blocking_bank[1][bank] <= write_blocking;
-        timed_out_hit_bank[0][bank] <= read_timed_out_hit;
-        timed_out_hit_bank[1][bank] <= write_timed_out_hit;
+        timed_out_hit_bank[bank] <= timed_out_hit;
         started_hit_bank[bank] <= started_hit;
         demand_hit_bank[0][bank] <= read_hit;
         demand_hit_bank[1][bank] <= write_hit;
@@ -427,6 +433,28 @@ module grebe_channel_window
         demand_bank[1][bank] <= write_demand;
       end
     end
+  end
+
+  // Lines finished in each blocked bank since its last ACT. A same-ID chain of
+  // timed-out hits to the open row would otherwise hold it for as long as the
+  // chain lasts, because each line becomes eligible before the PRE timing
+  // after the one before allows a PRE.
+  localparam int BLOCKED_LINES = 16;
+
+  logic [4:0] blocked_lines [16];
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_budget
+    always_ff @(posedge clk) begin
+      if (!rst_n || !blocking_bank[write_mode][bank]
+          || (activate_valid && row_bank == 4'(bank))) begin
+        blocked_lines[bank] <= '0;
+      end else if (column_valid && column_last && {column_bank_group, column_bank} == 4'(bank)
+                   && !spent_bank[bank]) begin
+        blocked_lines[bank] <= blocked_lines[bank] + 5'd1;
+      end
+    end
+
+    assign spent_bank[bank] = blocked_lines[bank] == 5'(BLOCKED_LINES);
   end
 
   // batch conditions
