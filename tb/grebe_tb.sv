@@ -3808,6 +3808,323 @@ module grebe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // chain_hold and started_other: rows held in a blocked bank with refresh off
+
+  // handshake cycle of the last request of each direction and ID, and WR of every bank
+  longint last_handshake [2][1024];
+  longint bank_writes [CHANNELS][BANKS];
+
+  initial begin
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 1024; i++) last_handshake[d][i] = -1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int b = 0; b < BANKS; b++) bank_writes[c][b] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (armed && s_axi_arvalid && s_axi_arready) last_handshake[0][s_axi_arid] = cycle;
+    if (armed && s_axi_awvalid && s_axi_awready) last_handshake[1][s_axi_awid] = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (armed && phy_col_valid[c] && phy_col_write[c]) bank_writes[c][phy_col_bank[4*c +: 4]]++;
+    end
+  end
+
+  // Channel 0 keeps 60 writes of AWID 5 outstanding on row 0x321 of bank 14 (bank group 3,
+  // bank 2), and 1,500 cycles in a write of AWID 6 to row 0x654 of the bank follows. Each
+  // line of the chain becomes eligible 7 cycles after the last WR of the line before,
+  // inside the row hold, and has timed out long before, so the write of AWID 6 can get
+  // the bank only once it has timed out itself. It must not finish sooner.
+  //
+  // It is the oldest eligible write of the channel once the 60 older lines of the chain
+  // have finished. At worst each of those needs the row opened again (tWR + 1, tRP,
+  // tRCD, three tCCD_L and the 7 cycles to eligibility, about 70 cycles), 4,200 cycles
+  // in all, and its own PRE, ACT and four WR then take about 65. Its timeout at 512
+  // cycles runs meanwhile. We allow 6,000 cycles from its handshake.
+  localparam int CHAIN_DEPTH = 60;
+  localparam int CHAIN_LEAD_CYCLES = 1500;
+  localparam int CHAIN_HOLD_LIMIT_CYCLES = 6000;
+  localparam int CHAIN_BANK = 14;
+
+  task automatic run_chain_hold();
+    logic   chain_on;
+    longint chain_sent;
+    longint chain_before;
+    longint chain_at_handshake;
+    longint chain_finished;
+    longint sent;
+    longint accepted;
+    longint done;
+    longint activates_before;
+    longint precharges_before;
+    int     age;
+    watchdog_cycles = cycle + 20000;
+    start_scheduler(default_timing(), 1'b0, 0, 1'b0, 1'b0);
+    age = 16 * int'(shadow[REG_SCHED2 >> 2][7:0]);
+    chain_before = lines_done[1][10'h005];
+    chain_sent = 0;
+    chain_at_handshake = chain_before;
+    activates_before = activates[0][CHAIN_BANK];
+    precharges_before = precharges[0][CHAIN_BANK];
+    accepted = -1;
+    chain_on = 1'b1;
+    fork
+      // the chain, topped up to 60 outstanding at each completion
+      while (chain_on) begin
+        while (chain_sent - (lines_done[1][10'h005] - chain_before) < CHAIN_DEPTH) begin
+          send_write(address_of(0, 3, 2, 'h321, int'(chain_sent % 16)), 10'h005);
+          chain_sent++;
+        end
+        @(posedge clk);
+      end
+
+      begin
+        wait_cycles(CHAIN_LEAD_CYCLES);
+        sent = cycle;
+        send_write(address_of(0, 3, 2, 'h654, 0), 10'h006);
+        while (last_handshake[1][10'h006] < sent && cycle - sent <= 1000) @(posedge clk);
+        if (last_handshake[1][10'h006] >= sent) begin
+          accepted = last_handshake[1][10'h006];
+          chain_at_handshake = lines_done[1][10'h005];
+          activates_before = activates[0][CHAIN_BANK];
+          precharges_before = precharges[0][CHAIN_BANK];
+          while (last_line_done[1][10'h006] <= accepted
+                 && cycle - accepted <= CHAIN_HOLD_LIMIT_CYCLES) begin
+            @(posedge clk);
+          end
+        end
+        chain_on = 1'b0;
+      end
+    join
+
+    done = last_line_done[1][10'h006];
+    chain_finished = lines_done[1][10'h005] - chain_at_handshake;
+    if (accepted < 0) begin
+      fail("setup", "the write of AWID 0x006 was not accepted within 1000 cycles beside the chain of AWID 0x005");
+    end else if (done <= accepted) begin
+      fail("progress", $sformatf("the write of AWID 0x006 to row 0x654 of bank %0d of channel 0 unfinished %0d cycles after its handshake, while %0d writes of AWID 0x005 to row 0x321 finished and the bank took %0d PRE and %0d ACT",
+                                 CHAIN_BANK, CHAIN_HOLD_LIMIT_CYCLES, chain_finished,
+                                 precharges[0][CHAIN_BANK] - precharges_before,
+                                 activates[0][CHAIN_BANK] - activates_before));
+    end else begin
+      $display("chain hold: the write of AWID 0x006 finished %0d cycles after its handshake at a starvation age of %0d cycles, while %0d writes of AWID 0x005 finished and bank %0d took %0d PRE and %0d ACT",
+               done - accepted, age, chain_finished, CHAIN_BANK,
+               precharges[0][CHAIN_BANK] - precharges_before,
+               activates[0][CHAIN_BANK] - activates_before);
+      if (done - accepted < age - 16) begin
+        fail("row hold", $sformatf("the write of AWID 0x006 finished %0d cycles after its handshake, before it could time out, so the chain did not hold the row",
+                                   done - accepted));
+      end
+    end
+    wait_drained(5000);
+  endtask
+
+  // W (AWID 0x021) is alone in channel 0, so the channel turns to write mode. A write of
+  // CTRL that disables the scheduler starts 4 cycles after W's ACT, and R (ARID 0x013),
+  // for another row of W's bank, is sent when W's first WR is on the port. tCCD_S and
+  // tCCD_L of 15 leave 15 cycles between W's first two WR, and the disable must land
+  // there, after R's handshake. Where it lands depends on the phase of pclk, so W is sent
+  // a set number of cycles after a pclk edge. The first delay puts the setup phase of
+  // the access about 10 cycles after the ACT, and the ready signals then fall about 7
+  // cycles after the first WR. A try that misses is repeated with another delay, and
+  // +inject=held_write takes the first try as missed, to exercise the others.
+  localparam logic [9:0] HELD_WRITE_ID = 10'h021;
+  localparam logic [9:0] BLOCKED_READ_ID = 10'h013;
+  localparam int DISABLE_DELAY_CYCLES = 4;
+  localparam int ENABLE_DELAY_CYCLES = 200;
+  localparam int HELD_WRITE_TRIES = 3;
+  localparam int HELD_WRITE_DELAYS [HELD_WRITE_TRIES] = '{5, 2, 8};
+
+  typedef struct {
+    logic   landed;
+    longint sent;
+    longint activated;
+    longint setup;
+    longint ready_low;
+    longint disable_end;
+    longint first_write;
+    longint writes_open;
+    longint read_accepted;
+    string  mode;
+  } held_try_t;
+
+  function automatic string held_try_report(held_try_t attempt);
+    return $sformatf("ACT at %0d, setup phase of the disable at %0d, ready signals low from %0d, access ended at %0d, first WR at %0d, %0d WR before the enable, R accepted at %0d, channel 0 in %s mode before the enable",
+                     attempt.activated, attempt.setup, attempt.ready_low, attempt.disable_end,
+                     attempt.first_write, attempt.writes_open, attempt.read_accepted, attempt.mode);
+  endfunction
+
+  task automatic held_write_try(int delay, output held_try_t attempt);
+    logic [31:0] status;
+    longint      writes_before;
+    attempt.landed = 1'b0;
+    attempt.activated = -1;
+    attempt.setup = -1;
+    attempt.ready_low = -1;
+    attempt.disable_end = -1;
+    attempt.first_write = -1;
+    attempt.mode = "unknown";
+
+    // W alone, at a set phase of pclk
+    writes_before = bank_writes[0][0];
+    @(posedge pclk);
+    @(posedge clk);
+    wait_cycles(delay);
+    attempt.sent = cycle;
+    send_write(address_of(0, 0, 0, 'h400, 0), HELD_WRITE_ID);
+    while (attempt.activated < 0 && cycle - attempt.sent <= 100) begin
+      @(posedge clk);
+      if (phy_row_valid[0] && phy_row_cmd[1:0] == CMD_ACT && phy_row_bank[3:0] == 4'd0) begin
+        attempt.activated = cycle;
+      end
+    end
+    if (attempt.activated < 0) begin
+      fail("progress", "no ACT for W to bank 0 of channel 0 within 100 cycles of sending it");
+      return;
+    end
+
+    // the disable, and R at W's first WR
+    fork
+      begin
+        wait_cycles(DISABLE_DELAY_CYCLES);
+        register_write(REG_CTRL, 32'd0);
+        attempt.disable_end = cycle;
+      end
+      begin
+        while (attempt.first_write < 0 && cycle - attempt.activated <= 200) begin
+          @(posedge clk);
+          if (phy_col_valid[0] && phy_col_write[0] && phy_col_bank[3:0] == 4'd0) begin
+            attempt.first_write = cycle;
+          end
+        end
+        if (attempt.first_write >= 0) send_read(address_of(0, 0, 0, 'h700, 0), BLOCKED_READ_ID);
+      end
+      begin
+        while (attempt.ready_low < 0 && cycle - attempt.activated <= 200) begin
+          @(posedge clk);
+          if (attempt.setup < 0 && apb_psel) attempt.setup = cycle;
+          if (attempt.setup >= 0 && !s_axi_arready && !s_axi_awready) attempt.ready_low = cycle;
+        end
+      end
+    join
+
+    wait_cycles(ENABLE_DELAY_CYCLES / 2);
+    register_read(REG_STATUS, status);
+    attempt.mode = status[4] ? "write" : "read";
+    while (cycle - attempt.disable_end < ENABLE_DELAY_CYCLES) @(posedge clk);
+
+    // W open after exactly one WR, and R accepted before the disable took effect
+    attempt.writes_open = bank_writes[0][0] - writes_before;
+    attempt.read_accepted = last_handshake[0][BLOCKED_READ_ID];
+    attempt.landed = attempt.first_write >= 0 && attempt.writes_open == 1
+                     && attempt.read_accepted >= attempt.first_write
+                     && attempt.read_accepted <= attempt.disable_end;
+  endtask
+
+  // After the enable, reads of 16 IDs keep the channel busy in bank groups 1 to 3, and
+  // W's started line holds the row that R needs.
+  //
+  // W reaches its write age of 64 units within 1,024 cycles of the enable, even if ages
+  // stood still while the scheduler was disabled. R, whose age of 2 units is long past,
+  // needs a PRE, an ACT and four RD, about 100 cycles at this set. The turn waits at
+  // most 64 cycles for started reads, then come tRTW, W's PRE and ACT and its three
+  // further WR (about 80 cycles), and R, if it comes after W, needs about 150 more.
+  // That is about 1,400 cycles, and we allow 2,000 from the enable.
+  localparam int STARTED_OTHER_LIMIT_CYCLES = 2000;
+
+  task automatic run_started_other();
+    timing_t   set;
+    held_try_t attempt;
+    logic      reads_on;
+    longint    enabled;
+    longint    write_done;
+    longint    read_done;
+    longint    columns_before;
+    longint    activates_before;
+    longint    precharges_before;
+    watchdog_cycles = cycle + 30000;
+    set = default_timing();
+    set.t_ccd_s = 15;
+    set.t_ccd_l = 15;
+    register_write(REG_SCHED2, 32'h0040_4002);
+    start_scheduler(set, 1'b0, 0, 1'b0, 1'b0);
+
+    attempt.landed = 1'b0;
+    for (int t = 0; t < HELD_WRITE_TRIES && !attempt.landed; t++) begin
+      held_write_try(HELD_WRITE_DELAYS[t], attempt);
+      if (attempt.activated < 0) return;
+      if (inject == "held_write" && t == 0) attempt.landed = 1'b0;
+
+      // A missed try is finished and every bank closed, so that W's ACT is again its
+      // first command.
+      if (!attempt.landed) begin
+        $display("started other, try %0d with W sent %0d cycles after a pclk edge missed: %s",
+                 t + 1, HELD_WRITE_DELAYS[t], held_try_report(attempt));
+        register_write(REG_CTRL, 32'h0000_0001);
+        wait_drained(5000);
+        register_write(REG_CTRL, 32'h0000_0001 | (32'd1 << CTRL_PRECHARGE_ALL));
+        wait_cycles(100);
+      end
+    end
+    if (!attempt.landed) begin
+      fail("setup", $sformatf("in none of %0d tries did the disable land between W's first and second WR after R's handshake (last try: %s)",
+                              HELD_WRITE_TRIES, held_try_report(attempt)));
+      return;
+    end
+
+    // the enable, then reads in bank groups 1 to 3
+    register_write(REG_CTRL, 32'h0000_0001);
+    enabled = cycle;
+    columns_before = column_count[0];
+    activates_before = activates[0][0];
+    precharges_before = precharges[0][0];
+    reads_on = 1'b1;
+    fork
+      while (reads_on) begin
+        if (read_queue.size() < 2) begin
+          send_read(address_of(0, $urandom_range(1, 3), $urandom_range(0, 3), 'h100 + $urandom_range(0, 1),
+                               $urandom_range(0, 15)),
+                    10'(10'h200 + $urandom_range(0, 15)));
+        end
+        @(posedge clk);
+      end
+
+      begin
+        while ((last_line_done[1][HELD_WRITE_ID] <= attempt.sent
+                || last_line_done[0][BLOCKED_READ_ID] <= attempt.first_write)
+               && cycle - enabled <= STARTED_OTHER_LIMIT_CYCLES) begin
+          @(posedge clk);
+        end
+        reads_on = 1'b0;
+      end
+    join
+
+    write_done = last_line_done[1][HELD_WRITE_ID];
+    read_done = last_line_done[0][BLOCKED_READ_ID];
+    if (write_done <= attempt.sent || read_done <= attempt.first_write) begin
+      fail("progress", $sformatf("%s %0d cycles after the enable, while channel 0 issued %0d column commands and bank 0 took %0d PRE and %0d ACT (%s)",
+                                 write_done <= attempt.sent && read_done <= attempt.first_write
+                                 ? "W and R unfinished"
+                                 : write_done <= attempt.sent ? "W unfinished" : "R unfinished",
+                                 STARTED_OTHER_LIMIT_CYCLES, column_count[0] - columns_before,
+                                 precharges[0][0] - precharges_before,
+                                 activates[0][0] - activates_before, held_try_report(attempt)));
+    end else begin
+      $display("started other: the disable landed between W's first two WR %0d cycles after its ACT, with channel 0 in %s mode before the enable, and W finished %0d and R %0d cycles after the enable, while channel 0 issued %0d column commands",
+               attempt.ready_low - attempt.activated, attempt.mode, write_done - enabled,
+               read_done - enabled, column_count[0] - columns_before);
+    end
+
+    // The queued reads drain at the default set, because at tCCD_S 15 they would take
+    // about 11,000 cycles.
+    register_write(REG_CTRL, 32'd0);
+    program_timing(default_timing());
+    register_write(REG_CTRL, 32'h0000_0001);
+    wait_drained(10000);
+  endtask
+
+  // ------------------------------------------------------------------
   // refresh_zero_timing: tRP and tRFCab at 0, which act as 1
 
   // The row picker takes no row command in the cycle after a PREab or REFab, so a tRP or
@@ -4201,6 +4518,10 @@ module grebe_tb;
         run_activate_deadlock();
         start_over();
         run_activate_starvation();
+        start_over();
+        run_chain_hold();
+        start_over();
+        run_started_other();
       end
       "refresh_modes": begin
         run_refresh_modes();
