@@ -1,55 +1,55 @@
 name,figure,value
-grebe,bench_channel_issue_pct,80.75
-grebe,bench_cycles,27367
+grebe,bench_channel_issue_pct,80.43
+grebe,bench_cycles,27341
 grebe,bench_idle_latency_max,8
-grebe,bench_scan_out_gating_cycles,27363
+grebe,bench_scan_out_gating_cycles,27337
 grebe,bench_scan_out_gating_misses,0
-grebe,bench_scan_out_gating_pclk_cycles,2430
+grebe,bench_scan_out_gating_pclk_cycles,2428
 grebe,bench_scan_out_low_after_shift,8
 grebe,bench_scan_out_ones_in_shift,0
 grebe,bench_scan_reset_lines_done,8
 grebe,bench_scan_shift_cycles,300
-grebe,bench_starvation_read_latency_max,1303
+grebe,bench_starvation_read_latency_max,1280
 grebe,bench_window_end_ns,22854
 grebe,bench_window_start_ns,3877.5
-grebe,cell_area_um2,5317.37
+grebe,cell_area_um2,5310.2
 grebe,core_area_um2,105305
 grebe,die_area_um2,106468
 grebe,excepted_endpoints,1054
 grebe,exceptions,18
-grebe,hold_slack_ns,0.009129
+grebe,hold_slack_ns,0.008601
 grebe,max_delays_ns,10.8889
 grebe,period_ns,0.8889
 grebe,power_mw,107.935
-grebe,setup_slack_ns,0.038263
+grebe,setup_slack_ns,0.077053
 grebe,synth_cells,32240
 grebe,timed_endpoints,30888
-grebe,wire_length_um,373380
-grebe_channel,bench_channel_issue_pct,80.75
-grebe_channel,bench_cycles,27367
+grebe,wire_length_um,370513
+grebe_channel,bench_channel_issue_pct,80.43
+grebe_channel,bench_cycles,27341
 grebe_channel,bench_idle_latency_max,8
-grebe_channel,bench_scan_out_gating_cycles,27363
+grebe_channel,bench_scan_out_gating_cycles,27337
 grebe_channel,bench_scan_out_gating_misses,0
-grebe_channel,bench_scan_out_gating_pclk_cycles,2430
+grebe_channel,bench_scan_out_gating_pclk_cycles,2428
 grebe_channel,bench_scan_out_low_after_shift,8
 grebe_channel,bench_scan_out_ones_in_shift,0
 grebe_channel,bench_scan_reset_lines_done,8
 grebe_channel,bench_scan_shift_cycles,300
-grebe_channel,bench_starvation_read_latency_max,1303
+grebe_channel,bench_starvation_read_latency_max,1280
 grebe_channel,bench_window_end_ns,22854
 grebe_channel,bench_window_start_ns,3877.5
-grebe_channel,cell_area_um2,10862.9
+grebe_channel,cell_area_um2,10962.8
 grebe_channel,core_area_um2,17860.5
 grebe_channel,die_area_um2,18271.1
 grebe_channel,excepted_endpoints,0
 grebe_channel,exceptions,4
-grebe_channel,hold_slack_ns,0.006307
+grebe_channel,hold_slack_ns,0.00747
 grebe_channel,period_ns,0.8889
-grebe_channel,power_mw,19.1583
-grebe_channel,setup_slack_ns,0.018307
-grebe_channel,synth_cells,63882
+grebe_channel,power_mw,19.2575
+grebe_channel,setup_slack_ns,0.04129
+grebe_channel,synth_cells,65962
 grebe_channel,timed_endpoints,38992
-grebe_channel,wire_length_um,715648
+grebe_channel,wire_length_um,702098
 grebe_channel_power,bench_channel_issue_pct,80.59
 grebe_channel_power,bench_cycles,27269
 grebe_channel_power,bench_idle_latency_max,8
