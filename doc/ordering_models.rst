@@ -63,7 +63,7 @@ It checks the following:
   still retire (a rumur liveness property, which in a finite model means that
   every fair schedule retires it)
 
-The model passed (161,024 states, 539,008 rules fired, 4 s on 4 threads).
+The model passed (161,024 states, 539,008 rules fired, 5 s on 4 threads).
 
 Wrap of a sequence number
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,8 +85,8 @@ and to ``ord_*`` have equal latency, so a request accepted in the cycle of a
 retirement never arrives ahead of its broadcast. A change that lengthens the
 broadcast path or shortens the request path must keep the rule. The model
 holds it as ``BROADCAST_FIRST``, and turning it off gives a trace of this kind
-(8,300 to 9,900 states in the runs recorded here, because the count at the first error
-differs from run to run on 4 threads).
+(2,552 states in the run recorded here, a count that differs from run to run
+on 4 threads).
 
 Pipeline model
 --------------
@@ -112,9 +112,13 @@ firing per cycle, and every register and table of the request path:
 - one bank with two rows, registered row and column grants that take effect
   in the next cycle, and both pickers masked while either grant register is
   full
-- an age count in each entry, timed-out entries, blocked banks, the rows held
-  open, the ACT rule, the registered preference for the current direction and
-  the hold of a row after a column command
+- an age count in each entry, timed-out entries, blocked banks with their
+  count of finished lines, the rows held open, the ACT rule, the registered
+  preference for the current direction and the hold of a row after a column
+  command
+- the row picker's flags of started lines and timed-out hits, which take the
+  mode of the cycle before, and the register of that mode, with which the row
+  picker takes no row command in the first cycle of a new mode
 - read and write modes with every condition of the specification, the
   registered oldest eligible entry of the batch and its served mark, the wait
   for started lines and the stall condition
@@ -177,6 +181,10 @@ The thresholds are scaled down with their order kept.
    * - stall condition
      - 128 cycles
      - 6 cycles
+   * - lines that a blocked bank finishes after each ACT while its timed-out
+       hits hold the row
+     - 16
+     - 1
    * - refresh hold, from the expiry to the release
      - 257 cycles or more
      - 5 cycles or more
@@ -190,6 +198,14 @@ shorter ordering loop is 2. With all three ages equal, which is a legal
 setting but not the default, an entry reaches its write or read age in the
 cycle in which it times out.
 
+One line is the smallest budget that keeps the rule of a blocked bank. The ACT
+of a blocked bank goes to a timed-out entry, and when the bank stays blocked
+after it, because another timed-out entry needs the other row, that entry
+holds the row only as a timed-out hit until its line starts. With a budget of
+0 it would lose the row at once, and the bank would be opened and closed for
+the two entries without end. With 1 it finishes its line. The model cannot
+tell a budget of 1 from a larger one (see Findings).
+
 It checks the following:
 
 - a window entry is written only while free, and the window has a free entry
@@ -202,36 +218,49 @@ It checks the following:
 - no backlog overflows, and credits always cover the requests outside the
   window
 - no ACT goes to an open bank, no PRE and column command go to one bank in
-  one cycle, no PRE closes the row of a line that has issued some but not all
-  of its column commands, and no entry is granted beside a PREab
+  one cycle, and no entry is granted beside a PREab
+- no PRE closes the row of a line of the current direction that has issued
+  some but not all of its column commands. A started line of the other
+  direction may lose its row, as the interface specification allows.
 - in the base and write runs, the next request of a bucket, once this channel
-  holds it, retires within 41 cycles, whatever the surroundings do (a
+  holds it, retires within 49 cycles, whatever the surroundings do (a
   bounded-progress check, since every cycle has a move and rumur's deadlock
   check does not apply)
 
-The bound of 41 cycles is a figure of the model at its tiny thresholds, not a
+The bound of 49 cycles is a figure of the model at its tiny thresholds, not a
 latency of the design. It is the longest wait that the model can produce,
-since both runs pass at 41 and fail at 40. At 40 the base run prints the
+since both runs pass at 49 and fail at 48. At 48 the base run prints the
 longest wait, a read R of row 0, as follows.
 
 #. R enters a read batch that has already served its oldest entry. The ACT of
-   that cycle goes to an ineligible write of row 1, because R is not yet in
-   the window, so the bank is precharged and opened again for R.
-#. A write of row 1 reaches its age, and because the batch's mark is already
-   set, the mode turns to write before R issues. The write has timed out and
-   blocks the bank, so row 0 is closed and row 1 opened for it.
-#. The next write is not yet eligible, so the mode turns back, row 0 is opened
-   again, R issues its first column command, and a refresh closes the row.
+   that cycle goes to an ineligible write W of row 1, because R is still in
+   the input register, so the bank is precharged and opened again for R.
+#. W's predecessor retires in another channel and W has reached its age, so
+   because the batch's mark is already set, the mode turns to write before R
+   issues. W has timed out and blocks the bank. The first cycle of write mode
+   takes no row command, and then row 0 is closed and row 1 opened for W.
+#. W's two column commands fill the write batch, so the mode turns back.
+   After the first cycle of read mode, row 0 is opened again and R issues its
+   first column command. The next write W' of row 1 enters the window, and a
+   refresh closes the row.
 #. The wait for started lines runs out during the refresh, and the mode turns
-   to write for a new write that has reached its age. Row 1 is opened and the
-   write issues.
-#. The mode turns back, row 0 is opened a third time, and R issues its last
-   column command 41 cycles after the channel took it.
+   to write for W', which has reached its age. The ACT granted just before
+   the turn opens row 0 again, but W' has timed out and blocks the bank, and
+   R's line is of the other direction, so it does not hold the row. After the
+   first cycle of write mode row 0 is closed, row 1 opened, and W' issues.
+#. The mode turns back, and after the first cycle of read mode row 0 is
+   opened a fourth time. R issues its last column command 49 cycles after the
+   channel took it.
 
 Step 2 is the case that the specification notes under the batches: the mark
 is met once per batch, so a request that becomes the batch's oldest later does
-not hold the batch open. It costs turnarounds and row commands but no
-progress.
+not hold the batch open. Step 4 is the rule for started lines of the other
+direction. Both cost turnarounds and row commands but no progress. Each of the
+four turns also costs the cycle in which the new mode takes no row command.
+Without that rule the row picker's flags of the old direction still hold R's
+row in the first cycle of write mode at steps 2 and 4, where R has timed out
+or started, so only two cycles are saved and the longest wait is 47 cycles
+(see Findings).
 
 The progress check is local to the channel, which is enough for the whole
 block. Because every channel receives its requests in acceptance order, the
@@ -265,8 +294,29 @@ models follow the same readings.
      - the bank is open, no hit or recent column command holds its row, and
        some entry needs another row of it
    * - hit blocking
-     - in a blocked bank only started lines and timed-out entries of the
-       current direction take hits
+     - in a blocked bank the hits of started lines and of timed-out entries
+       of the current direction are exempt, the latter only until the line
+       budget is used up, and all others are blocked. A started line of the
+       other direction cannot issue before the mode turns, so its exemption,
+       which the channel's column picker has too, counts only for the stall
+       condition.
+   * - row held open
+     - in a bank that is not blocked, by an eligible hit or a started line of
+       the current direction or a recent column command. In a blocked bank,
+       by a started line of the current direction, or by a timed-out hit of
+       the current direction until the line budget is used up. A started line
+       of the other direction does not hold its row, and its remaining column
+       commands follow in a later batch of its direction once its row is open
+       again.
+   * - line budget of a blocked bank
+     - the count of last column commands to the bank while it is blocked,
+       which restarts at each ACT to it and in every cycle in which it is not
+       blocked. It counts the last command of a line of the other direction
+       too, which can arrive in the first cycle of a new mode.
+   * - first cycle of a new mode
+     - no row command, because the row picker's flags of started lines and
+       timed-out hits still describe the old direction. The column picker
+       reads no such flag and is not held.
    * - ACT
      - in a blocked bank the oldest timed-out entry of the current direction
        there, else the oldest entry of the current direction when one waits
@@ -294,9 +344,10 @@ Findings
 
 Each rule is a constant in the model, and each variant turns one off. A
 variant of the base run that finds nothing with the reads watched runs again
-with the writes watched. The table lists what each variant found, with the
-states explored, which for a counterexample differ from run to run on 4
-threads.
+with the writes watched. The rules that matter only beside a second eligible
+entry of one direction run on the intake run as well. The table lists what
+each variant found, with the states explored, which for a counterexample
+differ from run to run on 4 threads, and the time of each run.
 
 .. list-table::
    :header-rows: 1
@@ -305,123 +356,227 @@ threads.
      - run
      - result
      - states
-   * - ``STARTED_LINE_EXEMPT``
-     - base
-     - PRE in the middle of a line
-     - 289,219
+     - time
    * - ``BROADCAST_AT_INSERT``
      - base
      - eligible bit differs from the table
-     - 305
+     - 132
+     - 0 s
+   * - ``NO_ROW_AT_TURN``
+     - intake
+     - PRE and a column command to one bank in one cycle
+     - 185,524
+     - 2 s
    * - ``SERVED_GUARD``
      - base
      - the mode turns every two cycles and nothing issues
-     - 9,106,968
-   * - ``STALL_ESCAPE``
-     - base
-     - a started line of the other direction stops the channel
-     - 2,848,538
+     - 9,133,309
+     - 102 s
    * - ``ACT_FOR_DIRECTION``
      - base
-     - progress bound of 41 broken, passes with a bound of 100
-     - 5,949,584
+     - progress bound of 49 broken, passes with a bound of 100
+     - 6,467,741
+     - 70 s
+   * - ``NO_ROW_AT_TURN``
+     - base and write
+     - no counterexample, longest wait 47 cycles
+     - 9,417,804 and 9,351,880
+     - 117 and 115 s
+   * - ``STARTED_CURRENT_ONLY``
+     - base and write
+     - no counterexample
+     - 10,435,838 and 10,429,904
+     - 116 and 115 s
+   * - ``BLOCKED_LINE_BUDGET``
+     - base and write
+     - no counterexample
+     - 10,175,678 and 10,169,812
+     - 130 and 128 s
+   * - ``BLOCKED_LINE_BUDGET``
+     - intake
+     - no counterexample
+     - 9,216,613
+     - 142 s
+   * - ``STALL_ESCAPE``
+     - base and write
+     - no counterexample
+     - 10,181,682 and 10,174,253
+     - 132 and 133 s
+   * - ``STARTED_LINE_EXEMPT``
+     - base and write
+     - no counterexample
+     - 10,182,232 and 10,175,080
+     - 119 and 117 s
+   * - ``STARTED_LINE_EXEMPT``
+     - intake
+     - no counterexample
+     - 9,881,643
+     - 169 s
    * - ``TIMED_OUT_ACT``
      - base and write
      - no counterexample
-     - 9,186,137 and 9,186,749
+     - 10,182,232 and 10,175,080
+     - 118 and 117 s
+   * - ``TIMED_OUT_ACT``
+     - intake
+     - no counterexample
+     - 9,800,067
+     - 157 s
    * - ``TIMED_OUT_EXEMPT``
      - base and write
      - no counterexample
-     - 9,186,137 and 9,186,749
+     - 10,157,855 and 10,147,745
+     - 120 and 116 s
+   * - ``TIMED_OUT_EXEMPT``
+     - intake
+     - no counterexample
+     - 9,425,122
+     - 178 s
    * - ``POP_PRIORITY``
      - base and write
      - no counterexample
-     - 9,186,137 and 9,186,749
+     - 10,182,232 and 10,175,080
+     - 125 and 133 s
    * - ``POP_BLOCKS_BYPASS``
      - intake
      - no counterexample
-     - 8,827,771
+     - 9,881,643
+     - 155 s
    * - ``CURRENT_FIRST``
      - base and write
      - no counterexample
-     - 9,185,267 and 9,185,868
+     - 10,181,362 and 10,174,199
+     - 115 and 108 s
    * - ``RECENT_ROW_HOLD``
      - base and write
      - no counterexample
-     - 7,688,320 and 7,783,381
+     - 8,063,519 and 8,203,790
+     - 88 and 93 s
    * - ``READ_BATCH_WITH_WATERMARK``
      - base and write
      - no counterexample
-     - 9,095,348 and 9,002,665
+     - 10,089,005 and 9,987,096
+     - 112 and 109 s
    * - ``DRAIN_BEFORE_TURN``
      - base and write
      - no counterexample
-     - 8,551,716 and 8,456,877
+     - 10,723,169 and 10,678,757
+     - 148 and 145 s
    * - ``TURN_TO_ELIGIBLE``
      - base and write
      - no counterexample
-     - 6,919,476 and 6,919,476
-
-Without ``STARTED_LINE_EXEMPT`` an entry that has issued the first column
-command of its line loses its row when another entry times out, which breaks
-the interface rule that the four column commands of a line issue on one open
-row.
+     - 7,581,378 and 7,581,378
+     - 91 and 96 s
 
 Without ``BROADCAST_AT_INSERT`` an entry inserted in the cycle that its
 predecessor's broadcast arrives stays ineligible, which the plan already
 forbids.
 
-Without ``SERVED_GUARD`` the ages end a batch before its oldest entry has
-issued. A read R0 of row 0 and a write W0 of row 1, both past their ages,
-share the bank. In read mode the bank is opened for R0, and the write's age
-turns the mode at once. In write mode W0 has timed out and blocks the bank, so
-row 0 is closed, and the read's age turns the mode back before row 1 opens.
-The mode changes every two cycles, the bank alternates between ACT and PRE,
-and neither request issues. A run with a bound of 100 fails in the same loop.
-This is the overload case that the served mark exists for.
+Without ``NO_ROW_AT_TURN`` the intake run finds a PRE and a WR to one bank in
+one cycle. A read batch on row 1 ends while a write W of the bucket, which
+needs row 0, and a write O of another bucket, which hits row 1, have both
+timed out in the window. In the first cycle of write mode W blocks the bank.
+The column picker reads each entry's own flags, so O is exempt as a timed-out
+hit of the current direction and gets its WR. The row picker's flags of
+timed-out hits still describe the reads, so nothing holds row 1 there, and W
+gets its PRE in the same cycle. The same lag could let a PRE close a started
+line of the new direction. The base and write runs cannot reach the case,
+because it needs two eligible entries of one direction. They pass, and without
+the rule their longest wait is 47 cycles (both runs pass at 47 and fail at
+46), against 49 with it.
 
-Without ``STALL_ESCAPE`` the channel can stop for good. A refresh holds a read
-R0 after its first column command while the batch is due to turn, the wait for
-started lines runs out, and the mode turns to write with R0's line open. In
-the same cycle the bank's ACT, still decided in read mode, goes to R0's row. A
-write W0 of the other row has timed out and blocks the bank in write mode, but
-R0's started line holds the row. No write can issue, and no condition ends the
-write batch, because W0 is eligible and has not issued and the batch has
-issued no command. From then on every cycle repeats. With the rule the batch
-gives way after 128 cycles (6 in the model) to R0's ready hit, R0 finishes,
-and W0 gets its row. In the channel the same can happen when the turn falls
-due near the end of a refresh, so that the 64-cycle wait runs out just after
-the row has been opened again.
+Without ``SERVED_GUARD`` the ages end a batch before its oldest entry has
+issued. A read R0 of row 1 and a write W0 of row 0, both past their ages,
+share the bank. In write mode the bank is opened for W0, and the read's age
+turns the mode at once. In read mode R0 has timed out and blocks the bank, so
+row 0 is closed, and the write's age turns the mode back before row 1 opens.
+The mode changes every two cycles, the bank alternates between ACT and PRE,
+and neither request issues. A run with a bound of 100 fails in the same loop
+(382,947 states). This is the overload case that the served mark exists for.
 
 Without ``ACT_FOR_DIRECTION`` a bank that the current direction needs can be
 opened for an older entry of the other direction, which the current direction
 then closes again. In the model this only lengthens the wait. The variant
-breaks the bound of 41 and passes a bound of 100 with the reads watched.
+breaks the bound of 49 and passes a bound of 100 with the reads watched
+(10,617,272 states).
 
-Four variants reach exactly the states of the runs they come from, so at the
-model's size their rules never change a decision. ``TIMED_OUT_ACT`` and
-``TIMED_OUT_EXEMPT`` act only when a bank holds two entries of the current
-direction that both matter, an ineligible older one and a timed-out one, or
-two timed-out ones. With one bucket per direction the older of two entries of
-a direction is always the earlier request of the bucket, so only it can be
-eligible, and the case needs a second bucket of that direction, which the
-model does not have. The starvation rule is therefore covered by the directed
+Without ``STARTED_CURRENT_ONLY`` a started line holds its row in both
+directions. The runs pass. The rule is needed where a batch keeps issuing in
+other banks and therefore never turns, which a model with one bank cannot
+reach (see Results). In the model the stall condition gives the channel back
+instead, as the paragraph on ``STALL_ESCAPE`` below shows.
+
+Without ``BLOCKED_LINE_BUDGET`` a timed-out hit of the current direction
+holds a blocked bank's row however many lines the bank has finished. No run
+finds a counterexample. The runs reach fewer states only because they keep no
+count, and at the model's size the budget never changes a decision. A check
+added to the intake run for the purpose finds no state in which the budget is
+used up while a timed-out hit that has not started waits in the blocked bank.
+With a budget of 2 the intake run reaches exactly the states that it reaches
+with 1, so a blocked bank of the model never finishes a second line after its
+ACT. The chain that the rule bounds (design review finding T3) needs the PRE
+timing, which the model does not have (see Results).
+
+Without ``STALL_ESCAPE`` the runs pass with slightly fewer states, so the
+stall condition acts in the model but is not needed for the bound. Under
+``STARTED_CURRENT_ONLY`` a started line of the other direction holds no row,
+so the new batch can always close the bank for its own row. With
+``STARTED_CURRENT_ONLY`` turned off as well, the base run finds a channel that
+stops for good (1,939,999 states). A refresh holds a read R0 after its first
+column command while the batch is due to turn, the wait for started lines runs
+out, and the mode turns to write with R0's line open. The bank's ACT, decided
+in the last cycle of read mode, goes to R0's row. A write W0 of the other row
+has timed out and blocks the bank in write mode, but R0's started line holds
+the row. No write can issue, and no condition ends the write batch, because
+W0 is eligible and has not issued and the batch has issued no command. From
+then on every cycle repeats. With the stall condition the batch gives way
+after 128 cycles (6 in the model) to R0's ready hit, R0 finishes, and W0 gets
+its row.
+
+Without ``STARTED_LINE_EXEMPT`` all three runs reach exactly the states that
+they reach with the rule, so at the model's size the rule never changes a
+decision. A started line of the current direction meets a blocked bank only
+beside a second eligible entry of its direction. At the model's starvation age
+of 2 cycles such a line has timed out by the time it can issue its second
+column command, so it is exempt as a timed-out hit as well. In the channel the
+rule keeps the four column commands of a line of the current direction on one
+open row, and the directed test below covers it.
+
+Three more variants reach exactly the states of the runs they come from,
+``TIMED_OUT_ACT`` on the base and write runs. That rule acts only when a bank
+holds two entries of the current direction that both matter, an ineligible
+older one and a timed-out one, or two timed-out ones. With one bucket per
+direction the older of two entries of a direction is always the earlier
+request of the bucket, so only it can be eligible, and the case needs a second
+bucket of that direction, which the base run does not have. On the intake run,
+which has one, the rule changes decisions but breaks no check, and that run
+checks no progress. The starvation rule is therefore covered by the directed
 test of design review finding R3. ``POP_PRIORITY`` acts only when both
 backlogs can pop in one cycle, which needs more requests than the base run
 holds. ``POP_BLOCKS_BYPASS`` acts only when a bypass finds room while a pop of
 its own kind is in flight. The intake run reaches a pop that waits behind a
 bypass of the other kind (a check added for the purpose found one within
-46,000 states), but under the current rules never a bypass that would overtake
+19,000 states), but under the current rules never a bypass that would overtake
 a pop of its own kind. With an earlier form of the batch and row rules the
 intake run did reach it. Read R0 of the bucket waited in the read backlog
-while the window held a write, a request of another bucket and the
-reservation of a write pop. The write left, R0's pop started, and the next
-read R1 of the bucket reached the input register. The other request left two
-cycles after the write, so the window had room for R1 while R0 was still in
-the pop pipeline. R1 bypassed, took the insertion port ahead of R0 and entered
-the window first. This is design review finding R6 in the form that the single
-insertion port gives it, because with the bypass first such a bypass always
-wins, and its directed test covers it.
+while the window held a write, a request of another bucket and the reservation
+of a write pop. The write left, R0's pop started, and the next read R1 of the
+bucket reached the input register. The other request left two cycles after the
+write, so the window had room for R1 while R0 was still in the pop pipeline.
+R1 bypassed, took the insertion port ahead of R0 and entered the window first.
+This is design review finding R6 in the form that the single insertion port
+gives it, because with the bypass first such a bypass always wins, and its
+directed test covers it.
+
+``TIMED_OUT_EXEMPT`` changes the base run only in the first cycle of a new
+mode, and it changes decisions on the intake run but breaks no check there. A
+check added to the base run for the purpose finds no timed-out hit of the
+current direction in a blocked bank, because that too needs a second eligible
+entry of one direction. In the first cycle of a new mode the row picker's
+flags still describe the old direction, and a timed-out hit of the old
+direction then holds the row in the row picker. No row command is granted in
+that cycle, but the registered flag that gives the current direction the row
+slot in the next cycle changes with it, as it does in the channel.
 
 The remaining variants show no counterexample. Their rules save bandwidth or
 turnarounds in the channel, and the model checks order and bounded progress,
@@ -499,6 +654,16 @@ device timing.
      - the four requests above in channels 0 and 1, with W0 and R0 held in
        their backlogs by full windows. All four must complete.
 
+The tests of ``POP_BLOCKS_BYPASS``, ``STARTED_LINE_EXEMPT`` and
+``STALL_ESCAPE`` come from traces of earlier forms of the batch and row rules.
+The model no longer produces the first two, and the third only with
+``STARTED_CURRENT_ONLY`` turned off as well, so these tests now stand on their
+own. So do the tests of design review findings R3, T2 and T3, whose cases the
+model cannot reach (see Results). The counterexample of ``NO_ROW_AT_TURN``, a
+timed-out hit that gets its column command in the first cycle of a new mode
+while a timed-out entry of the same direction gets a PRE for another row of
+the bank, has no directed test yet.
+
 Results
 -------
 
@@ -513,34 +678,65 @@ Results
    * - ``ordering_messages``
      - 161,024
      - 539,008
-     - 4 s
+     - 5 s
      - pass
    * - ``ordering_pipeline``, base run (reads watched)
-     - 9,186,137
-     - 18,555,664
-     - 100 to 110 s
+     - 10,182,232
+     - 20,487,709
+     - 112 to 129 s
      - pass
    * - ``ordering_pipeline``, write run
-     - 9,186,749
-     - 18,609,932
-     - 96 to 107 s
+     - 10,175,080
+     - 20,520,591
+     - 127 to 133 s
      - pass
    * - ``ordering_pipeline``, intake run
-     - 8,827,771
-     - 23,596,680
-     - 122 to 123 s
+     - 9,881,643
+     - 26,952,855
+     - 154 to 169 s
      - pass
 
 All ran on 4 threads, compiled with ``-O2 -mcx16``, on a machine that other
-work shared, so the times vary by about 15% between runs. The variants in the
-findings table ran in the same way, and the runs with a bound of 100 were made
-by hand with the same options. No model covers prefetch, bank groups, more
-than one bank, the device timing beyond the lag of the grants (including the
-closed cycle after a column grant for tCCD_S, tWTR_S and tRTW), burst refresh,
-precharge-all, a disabled scheduler, more than one refresh in a run, or write
-and read ages that differ from the starvation age. Neither model holds two
-channels with banks, a second bucket of one direction that follows its own
-sequence, the top's per-channel queue or the credit return register, and the
-pipeline model fires at most one event of the surroundings per cycle. The
-intake run leaves out the refresh and the progress bound, so progress with
+work shared, so the times vary by up to 40% between runs, and the intake run
+has the least margin to the limit of 300 s. The variants in the findings
+table ran in the same way (``make -C model variants``). The runs at other
+progress bounds, the runs with two rules turned off and the four runs with a
+check added for the purpose, one of them with a budget of 2, were made by hand
+with the same options.
+
+The pipeline model has one bank, so it cannot reach a batch that keeps
+issuing in other banks and therefore never turns. That is the case that
+``STARTED_CURRENT_ONLY`` exists for, because without it a started line of the
+other direction can hold a blocked bank's row for good there (design review
+finding T2). Nor can the model represent the chain of finding T3, same-ID
+lines to the open row of a blocked bank while a timed-out entry of another
+bucket waits for another row. The base and write runs hold no second bucket
+of a direction that could block the bank beside the chain. The intake run
+holds a request of another bucket but checks no progress and has no refresh.
+The model also has no PRE timing, so in a blocked bank the PRE follows the
+last column command of a line as soon as the grant mask allows, two cycles
+before the next line of the bucket can be eligible. A chain can therefore
+never hold the row in the model, with or without ``BLOCKED_LINE_BUDGET``,
+while in the channel the PRE waits tWR + 1 cycles (21) after a WR and the next
+line is eligible after 7. The directed tests of both findings cover these
+cases.
+
+The ages of the model are shorter than its stall condition (2 cycles against
+6), while in the channel the starvation age is the longer one (512 cycles
+against 128). In the model an entry of a new batch that needs another row of
+the bank therefore times out and blocks the bank long before the stall
+condition could give the channel back, which is the reverse of the order in
+the channel. The model also reaches the drain limit only after the ages (4
+cycles against 2), so a line of the other direction that stays open across a
+turn always meets an entry of the new batch that has timed out.
+
+No model covers prefetch, bank groups, more than one bank, the device timing
+beyond the lag of the grants (including the closed cycle after a column grant
+for tCCD_S, tWTR_S and tRTW, and the PRE timing tWR, tRTP and tRAS), burst
+refresh, precharge-all, a disabled scheduler, more than one refresh in a run,
+or write and read ages that differ from the starvation age. Neither model
+holds two channels with banks, a second bucket of one direction that follows
+its own sequence, the top's per-channel queue or the credit return register,
+and the pipeline model fires at most one event of the surroundings per cycle.
+The intake run leaves out the refresh and the progress bound, so progress with
 requests of other buckets in the window is not checked.

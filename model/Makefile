@@ -19,14 +19,23 @@ INTAKE := s/^  REFRESHES: 1;/  REFRESHES: 0;/; \
 
 # Each variant turns one rule of the design off, to show whether the model
 # needs it. A variant of the base run that finds nothing with the reads
-# watched runs again with the writes watched.
+# watched runs again with the writes watched. Rules that matter only beside a
+# second eligible entry of one direction also run on the intake run.
 VARIANTS := \
 	ordering_messages_late_broadcast:BROADCAST_FIRST:ordering_messages \
 	ordering_pipeline_pop_bypass:POP_BLOCKS_BYPASS:ordering_pipeline_intake \
 	ordering_pipeline_started_line:STARTED_LINE_EXEMPT:ordering_pipeline \
+	ordering_pipeline_started_line_intake:STARTED_LINE_EXEMPT:ordering_pipeline_intake \
+	ordering_pipeline_started_direction:STARTED_CURRENT_ONLY:ordering_pipeline \
+	ordering_pipeline_line_budget:BLOCKED_LINE_BUDGET:ordering_pipeline \
+	ordering_pipeline_line_budget_intake:BLOCKED_LINE_BUDGET:ordering_pipeline_intake \
+	ordering_pipeline_turn:NO_ROW_AT_TURN:ordering_pipeline \
+	ordering_pipeline_turn_intake:NO_ROW_AT_TURN:ordering_pipeline_intake \
 	ordering_pipeline_insert_broadcast:BROADCAST_AT_INSERT:ordering_pipeline \
 	ordering_pipeline_timed_out_act:TIMED_OUT_ACT:ordering_pipeline \
+	ordering_pipeline_timed_out_act_intake:TIMED_OUT_ACT:ordering_pipeline_intake \
 	ordering_pipeline_timed_out_exempt:TIMED_OUT_EXEMPT:ordering_pipeline \
+	ordering_pipeline_timed_out_exempt_intake:TIMED_OUT_EXEMPT:ordering_pipeline_intake \
 	ordering_pipeline_act_direction:ACT_FOR_DIRECTION:ordering_pipeline \
 	ordering_pipeline_current_first:CURRENT_FIRST:ordering_pipeline \
 	ordering_pipeline_recent_row:RECENT_ROW_HOLD:ordering_pipeline \

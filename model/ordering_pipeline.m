@@ -23,17 +23,21 @@ const
   REFRESHES: 1;        -- refreshes that the surroundings may request in one run
   RECENT_CYCLES: 2;    -- cycles after a column command in which its row stays open
   KEEP_ENTRIES: 1;     -- entries of the other direction that its pops fill first
-  PROGRESS_BOUND: 41;  -- cycles the next request of a bucket may wait
+  BLOCKED_LINES: 1;    -- line budget of a blocked bank after each ACT
+  PROGRESS_BOUND: 49;  -- cycles the next request of a bucket may wait
   OTHER_REQUESTS: 0;   -- requests of other buckets at once, which take entries but follow no sequence
   PROGRESS_CHECK: true;  -- the bound above, which the intake run leaves out
   WATCH_WRITES: false;   -- the direction whose progress the bound watches
 
   -- rules of the design, each of which a variant turns off
   TIMED_OUT_ACT: true;         -- a blocked bank gives its ACT only to a timed-out entry
-  STARTED_LINE_EXEMPT: true;   -- a started line is never blocked and holds its row
+  STARTED_LINE_EXEMPT: true;   -- a started line is not blocked and holds its row
+  STARTED_CURRENT_ONLY: true;  -- a started line holds its row only in its own direction
   POP_BLOCKS_BYPASS: true;     -- no bypass while a pop of its kind is in flight
   BROADCAST_AT_INSERT: true;
-  TIMED_OUT_EXEMPT: true;      -- timed-out entries of the current direction are not blocked
+  TIMED_OUT_EXEMPT: true;      -- timed-out hits of the current direction are not blocked
+  BLOCKED_LINE_BUDGET: true;   -- and hold the row only until the bank has finished BLOCKED_LINES lines
+  NO_ROW_AT_TURN: true;        -- no row command in the first cycle of a new mode
   ACT_FOR_DIRECTION: true;     -- a bank that the current direction needs takes its ACT from it
   CURRENT_FIRST: true;         -- row commands go to the current direction first
   RECENT_ROW_HOLD: true;       -- a recent column command holds its row
@@ -135,7 +139,9 @@ var
   broadcast: array [0..1] of Retirement;   -- slot 0 this channel, slot 1 another
   current_waiting: boolean;  -- an entry of the current direction wanted a row command
   recent_count: 0..RECENT_CYCLES;
+  blocked_lines: 0..BLOCKED_LINES;   -- lines finished since the last ACT while the bank is blocked
   write_mode: boolean;
+  turned: boolean;           -- the mode changed at the end of the last cycle
   batch: 0..BATCH_MAX;
   batch_served: boolean;     -- the batch's oldest eligible entry has issued in it
   draining: boolean;
@@ -186,6 +192,25 @@ end;
 function timed_out(i: Slot): boolean;
 begin
   return entry[i].valid & entry[i].eligible & entry[i].age >= STARVE_AGE;
+end;
+
+-- the blocked bank has finished its budget of lines since its last ACT
+function spent(): boolean;
+begin
+  return BLOCKED_LINE_BUDGET & blocked_lines = BLOCKED_LINES;
+end;
+
+-- a timed-out hit of direction d that a blocked bank leaves alone
+function exempt_hit(i: Slot; d: Direction): boolean;
+begin
+  return TIMED_OUT_EXEMPT & timed_out(i) & hits(i) & entry[i].direction = d & !spent();
+end;
+
+-- a started line of direction d that holds its row
+function started_hit(i: Slot; d: Direction): boolean;
+begin
+  return STARTED_LINE_EXEMPT & started(i) & hits(i)
+         & (entry[i].direction = d | !STARTED_CURRENT_ONLY);
 end;
 
 function aged(d: Direction): boolean;
@@ -383,6 +408,7 @@ begin
   end;
   current_waiting := false;
   recent_count := 0;
+  blocked_lines := 0;
   batch_served := false;
   bank_open := false;
   undefine bank_row;
@@ -393,6 +419,7 @@ begin
   clear_retirement(broadcast[0]);
   clear_retirement(broadcast[1]);
   write_mode := false;
+  turned := false;
   batch := 0;
   draining := false;
   drain_count := 0;
@@ -407,6 +434,7 @@ end;
 procedure cycle(choice: Choice; d: Direction);
 var
   mode: Direction;
+  summary: Direction;
   masked: boolean;
   blocking: boolean;
   oldest_served: boolean;
@@ -470,6 +498,13 @@ begin
   -- only a timed-out entry of the current direction blocks the bank
   blocking := exists i: Slot do timed_out(i) & entry[i].direction = mode & !hits(i) end;
 
+  -- The row picker's flags of started lines and timed-out hits are registered
+  -- for the mode of the cycle before, so after a turn they describe the old one.
+  summary := mode;
+  if turned then
+    summary := write_mode ? READ : WRITE;
+  end;
+
   -- oldest eligible entry of the current direction, where a slot freed in
   -- the last cycle still holds the served mark of the entry that left it
   oldest_served := false;
@@ -500,9 +535,7 @@ begin
     ready[i] := false;
     if entry[i].valid then
       if entry[i].eligible & hits(i) then
-        hit_ready[i] := !blocking
-          | (STARTED_LINE_EXEMPT & started(i))
-          | (TIMED_OUT_EXEMPT & timed_out(i) & entry[i].direction = mode);
+        hit_ready[i] := !blocking | (STARTED_LINE_EXEMPT & started(i)) | exempt_hit(i, mode);
       end;
       ready[i] := hit_ready[i] & entry[i].direction = mode & !masked & !hold
                   & (!draining | started(i));
@@ -524,14 +557,11 @@ begin
   -- row picker: the entries that want a row command, before the masks
   if bank_open then
     if blocking then
-      held_open := exists i: Slot do
-                     hits(i) & ((STARTED_LINE_EXEMPT & started(i))
-                                | (TIMED_OUT_EXEMPT & timed_out(i) & entry[i].direction = mode))
-                   end;
+      held_open := exists i: Slot do started_hit(i, summary) | exempt_hit(i, summary) end;
     else
       held_open := (exists i: Slot do
-                      hits(i) & ((entry[i].eligible & entry[i].direction = mode)
-                                 | (STARTED_LINE_EXEMPT & started(i)))
+                      (hits(i) & entry[i].eligible & entry[i].direction = mode)
+                      | started_hit(i, summary)
                     end)
                    | (RECENT_ROW_HOLD & recent_count > 0);
     end;
@@ -552,7 +582,7 @@ begin
   -- highest-ranked candidate, the current direction first
   new_row_grant := NO_ROW;
   undefine new_row;
-  if !masked & !hold then
+  if !masked & !hold & !(NO_ROW_AT_TURN & turned) then
     take := 0;
     for i: Slot do
       if wanted[i] & (!CURRENT_FIRST | !current_waiting | entry[i].direction = mode) then
@@ -575,7 +605,10 @@ begin
   if new_row_grant = PRE & column_slot > 0 then
     error "PRE and a column command to one bank in one cycle";
   end;
-  if new_row_grant = PRE & (exists i: Slot do started(i) & hits(i) end) then
+  -- A started line of the other direction may lose its row, because it cannot
+  -- issue before the mode turns.
+  if new_row_grant = PRE
+     & (exists i: Slot do started(i) & hits(i) & entry[i].direction = mode end) then
     error "PRE in the middle of a line";
   end;
 
@@ -679,6 +712,16 @@ begin
   elsif recent_count > 0 then
     recent_count := recent_count - 1;
   end;
+
+  -- line count of the blocked bank, from the registered grants
+  if BLOCKED_LINE_BUDGET then
+    if !blocking | row_grant = ACT then
+      blocked_lines := 0;
+    elsif column_last & blocked_lines < BLOCKED_LINES then
+      blocked_lines := blocked_lines + 1;
+    end;
+  end;
+
   row_grant := new_row_grant;
   if new_row_grant = ACT then
     row_grant_row := new_row;
@@ -757,6 +800,7 @@ begin
   current_waiting := current_wanted;
 
   -- batch counters
+  turned := batch_start;
   if batch_start then
     write_mode := !write_mode;
     batch := 0;
