@@ -205,8 +205,9 @@ following hold:
   in write mode),
 - the timing of its bank and bank group allows the command, and the grant-lag
   masks below leave it free,
-- its bank is not blocked, or it is a started demand line or a timed-out
-  entry of the current direction,
+- its bank is not blocked, or it is a started demand line, or it is a
+  timed-out entry of the current direction and the bank has finished fewer
+  than 16 lines since its last ACT (see Row picker),
 - the batch is not due to end, or it is a started line,
 - it is a demand entry, or no demand entry was ready in the previous cycle,
 - no refresh, precharge-all or recovery is due or running, and the scheduler
@@ -289,7 +290,8 @@ and a stale flag costs at most a row slot.
 
 Timed-out entries take precedence only in their own direction. In a blocked
 bank the open row is precharged as soon as its PRE timing allows, unless a
-started demand line or a timed-out hit of the current direction holds it, and
+started demand line or a timed-out hit of the current direction holds it
+within the limit below, and
 the next ACT goes to the highest-ranked timed-out entry of the current
 direction in the bank. Hits of other entries to the bank are blocked.
 
@@ -592,12 +594,20 @@ once with that of writes, and once with requests of another bucket that fill
 the window. The models, what they leave out and their results are described
 in `Same-ID ordering models <ordering_models.rst>`_. Without the
 broadcast-first rule of the partition ports, eligibility at insertion, the
-exemption of started lines, the served mark of the batches or the 128-cycle
-condition, the models break order, the one-row rule of a line or progress.
-Neither model has two buckets of one direction in a channel or a bank in each
-of two channels, so the starvation rule within one direction and the
-cross-channel case are also covered by directed tests. Each counterexample
-becomes a directed test.
+served mark of the batches or the row picker's pause in the first cycle of a
+new mode, the models break order, the eligible bit, progress or the rule that
+PRE and a column command never go to one bank in one cycle. They find nothing
+without the exemption of started lines, because at their starvation age a
+started line has also timed out, nor without the 128-cycle condition, the rule
+that a started line holds its row only in its own direction or the line
+budget of a blocked bank, whose cases need more than one bank, the PRE timing
+or a starvation age longer than the 128-cycle condition. Without both the
+128-cycle condition and the rule for started lines, the pipeline model finds a
+channel that stops for good. Neither model has two buckets of one direction in
+a channel or a bank in each of two channels, so the starvation rule within one
+direction and the cross-channel case are also covered by directed tests. Each
+counterexample becomes a directed test, except that of the pause in the first
+cycle of a new mode, which has none yet.
 
 Requests on one line
 --------------------

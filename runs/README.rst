@@ -391,6 +391,46 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 40
+     - dd3573b, clean checkout and empty build folder, release bars (release 2.1)
+     - grebe_channel
+     - GDS, views, whole sign-off S33: SIGNOFF PASS
+     - +41.3 at sign-off
+     - 0
+     - +7.5 fast at sign-off
+     - not read
+     - 0
+     - 10,963 at sign-off
+   * - 40
+     - dd3573b, clean checkout and empty build folder, release bars (release 2.1)
+     - grebe
+     - GDS merged with the partition, whole sign-off S34: SIGNOFF PASS
+     - +77.1 at sign-off
+     - 0
+     - +8.6 fast at sign-off
+     - not read
+     - 0
+     - 5,310 at sign-off
+   * - 40
+     - fb790e7, working tree
+     - grebe_channel
+     - GDS and views; sign-off S30 (design, bench, slack, power, placement, routing, ``--record``) and S31 (size, ``--record``)
+     - +41.3 at sign-off (+26.2 in the routed check)
+     - 0
+     - +7.5 fast at sign-off (+9.0 in the routed check)
+     - not read
+     - 0
+     - 10,963 at sign-off
+   * - 40
+     - fb790e7, working tree
+     - grebe
+     - GDS merged with the partition; sign-off S32 (design, bench, slack, placement, routing, ``--record``)
+     - +77.1 at sign-off (+20.1 in the routed check)
+     - 0
+     - +8.6 fast at sign-off (+10.1 in the routed check)
+     - not read
+     - 0
+     - 5,310 at sign-off
    * - 39
      - c79ab41, working tree
      - grebe_channel
@@ -587,9 +627,10 @@ in S24 and the top's in S25 in run 38, the ECO's rows in S12, and the power
 work's in S19 and S20); sign-off compares later runs with it. Run 39's
 ``--only slack,power,placement,routing --record`` runs renewed the slack,
 area and wire-length figures of both levels and the partition's power (S26,
-S27). The top's power figure stays S25's whole-run figure, because a run of
-the top's power check alone counts only the top's own logic (31.79 mW in
-S27).
+S27). Run 40's record runs renewed them again with the bench figures and
+the partition's synthesized cells (S30 to S32). The top's power figure stays
+S25's whole-run figure, because a run of the top's power check alone counts
+only the top's own logic (31.79 mW in S27).
 
 Records
 -------
@@ -618,3 +659,4 @@ Records
 - ``37-release-2.0.rst`` (sign-off runs S21 and S22, release 2.0)
 - ``38-release-2.0-signoff.rst`` (sign-off runs S23 to S25, release 2.0)
 - ``39-act-slot-repair.rst`` (sign-off runs S26 to S29, release 2.1)
+- ``40-blocked-bank-progress.rst`` (sign-off runs S30 to S34, release 2.1)
