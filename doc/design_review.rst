@@ -205,11 +205,15 @@ records, not in this table.
        line holds the row 7 cycles after the last WR of the one before, while
        the PRE needs tWR + 1, so the timed-out write of another row never
        gets its PRE.
-     - A blocked bank finishes at most 16 lines after each ACT to it. Then
-       timed-out hits no longer hold its row or take column commands there,
-       and the bank is precharged for the timed-out write once its started
-       lines have finished.
-     - ``+test=starvation``, part ``chain_hold``
+     - A blocked bank finishes at most 16 lines on the budget of each ACT to
+       it, and only the direction in whose mode that ACT was granted may use
+       the budget. The count runs on across turns until the bank is blocked
+       for neither direction, so a batch of the other direction that opens
+       the chain's row again gives the chain no lines. Once the budget is
+       used up, timed-out hits no longer hold the row or take column
+       commands there, and the bank is precharged for the timed-out write
+       once its started lines have finished.
+     - ``+test=starvation``, parts ``chain_hold`` and ``chain_turn``
    * - T4
      - minor
      - At read and write batches of 4 commands, or at tRAS 110 and tRP 63,

@@ -206,8 +206,8 @@ following hold:
 - the timing of its bank and bank group allows the command, and the grant-lag
   masks below leave it free,
 - its bank is not blocked, or it is a started demand line, or it is a
-  timed-out entry of the current direction and the bank has finished fewer
-  than 16 lines since its last ACT (see Row picker),
+  timed-out entry of the current direction, that direction owns the bank's
+  line budget and fewer than 16 lines have finished on it (see Row picker),
 - the batch is not due to end, or it is a started line,
 - it is a demand entry, or no demand entry was ready in the previous cycle,
 - no refresh, precharge-all or recovery is due or running, and the scheduler
@@ -257,8 +257,8 @@ candidate. Refresh, recovery and precharge-all take slot 0 ahead of any entry.
        demand entry was ready in the previous cycle
    * - blocked
      - a started demand line of the current direction, or a timed-out hit of
-       the current direction until the bank has finished 16 lines since its
-       last ACT
+       the current direction while that direction owns the bank's line budget
+       and fewer than 16 lines have finished on it
 
 .. list-table::
    :header-rows: 1
@@ -295,17 +295,29 @@ within the limit below, and
 the next ACT goes to the highest-ranked timed-out entry of the current
 direction in the bank. Hits of other entries to the bank are blocked.
 
-A blocked bank finishes at most 16 lines after each ACT to it. Once it has,
-timed-out hits no longer hold its row or take column commands there, so the
-bank is precharged as soon as its started lines have finished and the PRE
-timing allows. This bounds a chain of same-ID lines to the open row. Each line
-of such a chain may have waited past the starvation age by the time its
-predecessor retires, so it times out as soon as it becomes eligible, 7 cycles
-after the last column command of the line before. A PRE needs tWR + 1 cycles
-after a WR (21 at the default timing set), so without the bound the chain
-would keep the blocked entry from its PRE for as long as the chain lasts.
-Sixteen lines are the lines of one row, so an ordinary stream through a row
-is not cut short. The count restarts whenever the bank is not blocked.
+A blocked bank finishes at most 16 lines on the budget of each ACT to it.
+Once it has, timed-out hits no longer hold its row or take column commands
+there, so the bank is precharged as soon as its started lines have finished
+and the PRE timing allows. This bounds a chain of same-ID lines to the open
+row. Each line of such a chain may have waited past the starvation age by the
+time its predecessor retires, so it times out as soon as it becomes eligible,
+7 cycles after the last column command of the line before. A PRE needs
+tWR + 1 cycles after a WR (21 at the default timing set), so without the bound
+the chain would keep the blocked entry from its PRE for as long as the chain
+lasts. Sixteen lines are the lines of one row, so an ordinary stream through a
+row is not cut short.
+
+The budget belongs to the direction of the mode in which the bank's last ACT
+was granted, and only timed-out hits of that direction may use it. The count
+takes the last column command of every line to the bank, of either
+direction. It runs on across turns, and restarts only at an ACT to the bank
+or while the bank is blocked for neither direction, which also gives the
+budget to both directions. In a blocked bank an ACT of the current direction
+goes only to a timed-out entry (see the table above), so each new budget of
+the blocked direction starts on a timed-out entry's row. A read batch that
+opens the row of a write chain again, for its reads of that row, therefore
+leaves the chain no lines in the next write batch, and the bank is precharged
+there for the blocked write. The same holds with the directions exchanged.
 
 A started line of the other direction does not hold its row either. It cannot
 finish before the mode turns, and a batch that keeps issuing in other banks
@@ -543,11 +555,12 @@ First take the oldest eligible demand entry E of the current direction in a
 channel, and let it time out. If its row is open and E holds it, E is the
 highest-ranked ready entry once its timing allows, because every older entry
 of its direction is ineligible. E holds its open row when the bank is not
-blocked, or while the bank's count of 16 lines runs. Otherwise the bank is
-blocked, by E or by a younger timed-out entry, and its open row is held only by
-started demand lines of its direction, which finish, and by timed-out hits of
-its direction for at most 16 lines, so a same-ID chain to the open row cannot
-hold it for good. A started line of the other direction does not hold the
+blocked, or while its direction owns the bank's line budget and the budget
+lasts. Otherwise the bank is blocked, by E or by a younger timed-out entry,
+and its open row is held only by started demand lines of its direction, which
+finish, and by timed-out hits of its direction for at most 16 lines on the
+budget of an ACT granted in its direction, so a same-ID chain to the open row
+cannot hold it for good. A started line of the other direction does not hold the
 row. Entries that rank ahead of E are ineligible or of the other direction,
 and while a bank is blocked they take no ACT. They can take the row slot
 ahead of E only for a PRE, and each such PRE closes a bank that stays closed
@@ -560,6 +573,24 @@ timing has run, the other banks of its group are ready no sooner than E's, so
 this ends. The ACT restarts the bank's count, so E holds the row as a
 timed-out hit, and once its line has started it finishes. All of this holds
 for as long as the batch lasts.
+
+A batch can end before E's line has started, for example by its length after
+a chain has finished its 16 lines and the bank has been opened for E, so the
+argument has to carry over to later batches of E's direction. While E waits
+without a row hit, the bank stays blocked for E's direction, so a turn does
+not restart the bank's count. A batch of the other direction may precharge
+the bank and open another row for its own hits, the row of the chain among
+them, but the budget of that ACT belongs to the other direction. In the next
+batch of E's direction the timed-out hits of that direction therefore neither
+hold the row nor take column commands in the bank, and the bank is precharged
+as soon as the started lines of E's direction have finished and the PRE
+timing allows. The next ACT goes to E again, with a budget of E's direction.
+If E's row is still open when the batch begins, E holds it as above, and
+should the other direction's hits have used up the budget of E's ACT, the
+bank is precharged and opened for E once more. The chain's lines may thus
+span several batches, but each later batch of E's direction needs only a PRE,
+the ACT to E and tRCD before E's first column command, about 70 cycles at the
+default timing set, and not the chain's 16 lines as well.
 
 Now take the oldest unretired request again. Once it has reached its
 direction's age, a batch of the other direction ends as soon as that batch has

@@ -435,26 +435,63 @@ module grebe_channel_window
     end
   end
 
-  // Lines finished in each blocked bank since its last ACT. A same-ID chain of
-  // timed-out hits to the open row would otherwise hold it for as long as the
-  // chain lasts, because each line becomes eligible before the PRE timing
-  // after the one before allows a PRE.
+  // Line budget of each blocked bank. A same-ID chain of timed-out hits to
+  // the open row would otherwise hold it for as long as the chain lasts,
+  // because each line becomes eligible before the PRE timing after the one
+  // before allows a PRE. The budget belongs to the direction in whose mode
+  // the bank's last ACT was granted, and the count runs on across turns until
+  // the bank is blocked for neither direction. A batch of the other direction
+  // that reopens the chain's row therefore leaves the chain no lines. The
+  // spent flags are registered for the next mode, to keep the mode out of
+  // the column grant path.
   localparam int BLOCKED_LINES = 16;
 
+  logic       activate_write;
+  logic       next_write_mode;
   logic [4:0] blocked_lines [16];
+  logic [1:0] budget_owner [16];
+
+  assign next_write_mode = write_mode ^ batch_start;
+
+  // mode of the registered row grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activate_write <= 1'b0;
+    end else begin
+      activate_write <= write_mode;
+    end
+  end
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_budget
-    always_ff @(posedge clk) begin
-      if (!rst_n || !blocking_bank[write_mode][bank]
-          || (activate_valid && row_bank == 4'(bank))) begin
-        blocked_lines[bank] <= '0;
+    logic [4:0] next_lines;
+    logic [1:0] next_owner;
+
+    always_comb begin
+      next_lines = blocked_lines[bank];
+      next_owner = budget_owner[bank];
+      if (!(blocking_bank[0][bank] || blocking_bank[1][bank])) begin
+        next_lines = '0;
+        next_owner = 2'b11;
+      end else if (activate_valid && row_bank == 4'(bank)) begin
+        next_lines = '0;
+        next_owner = activate_write ? 2'b10 : 2'b01;
       end else if (column_valid && column_last && {column_bank_group, column_bank} == 4'(bank)
-                   && !spent_bank[bank]) begin
-        blocked_lines[bank] <= blocked_lines[bank] + 5'd1;
+                   && blocked_lines[bank] != 5'(BLOCKED_LINES)) begin
+        next_lines = blocked_lines[bank] + 5'd1;
       end
     end
 
-    assign spent_bank[bank] = blocked_lines[bank] == 5'(BLOCKED_LINES);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        blocked_lines[bank] <= '0;
+        budget_owner[bank] <= 2'b11;
+        spent_bank[bank] <= 1'b0;
+      end else begin
+        blocked_lines[bank] <= next_lines;
+        budget_owner[bank] <= next_owner;
+        spent_bank[bank] <= next_lines == 5'(BLOCKED_LINES) || !next_owner[next_write_mode];
+      end
+    end
   end
 
   // batch conditions
