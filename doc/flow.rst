@@ -59,9 +59,11 @@ Stages and hooks
    * - placement
      - ``3_1`` to ``3_5``
      - ``padding.tcl`` before each placement step, ``scan_stitch.tcl`` after
-       global placement (at the top from ``flow/grebe/global_place.tcl``,
-       which then gates the chain outputs), ``place_repair.tcl`` (setup
-       repair and SLVT recovery) after detailed placement
+       global placement (in the partition from ``port_registers.tcl``, which
+       first moves the PHY output registers onto their pins, and at the top
+       from ``flow/grebe/global_place.tcl``, which then gates the chain
+       outputs), ``place_repair.tcl`` (setup repair and SLVT recovery) after
+       detailed placement
    * - clock tree
      - ``4_1_cts``
      - ``cts_setup.tcl`` before, ``cts_repair.tcl`` after in the partition,
@@ -100,8 +102,8 @@ Partition floorplan
 The partition is a 2:1 rectangle, so that requests enter at the north edge and
 commands leave at the south edge after running the length of the block. Its
 core is a whole number of 0.27 um steps wide and twice that tall, which keeps
-both edges on the site and row grid. The die adds 0.54 um at the sides and
-1.08 um at the ends, so die and core are both exactly 2:1.
+both edges on the site and row grid. The die adds 0.27 um at the sides and
+0.54 um at the ends, so die and core are both exactly 2:1.
 
 Starting utilization is counted as sign-off counts it: cells, taps and SRAMs
 over the core, on the scan-inserted netlist at the floorplan. The target is
@@ -130,16 +132,15 @@ outline in ``config.mk`` is set from that line.
        halos
      - 64.2%
 
-The synthesized netlist of that size has about 70,000 cells and 9,500 flops. The
-die was 97.47 x 194.94 um. The channel changes that raised the workload figure
-brought the netlist to 63,063 cells, at 54.7% on that core, so the outline was
-set again from the check's line to a core of 350 steps, 94.50 x 189.00 um, and
-a die of 95.58 x 191.16 um. The netlist of d638065 has 64,374 cells and starts
-at 57.3% on that core (65.0% with padding and halos). The table keeps the
-figures of the first outline. The top's die was also sized for the first
-outline, and its derivation below gives both. A change of the netlist's area by
-more than about 1.7% moves the utilization out of the check's band of one
-point, and the outline is then set again from the check's line.
+The synthesized netlist of that size has about 70,000 cells and 9,500 flops, and
+the die was 97.47 x 194.94 um. The table keeps the figures of that first
+outline, and the top's derivation below gives both. The outline now is a die
+of 95.58 x 191.16 um, 18,271 um², the largest 2:1 die on the site and row
+grid within the specification's limit of 18,272 um². Its core is 352 steps,
+95.04 x 190.08 um. The netlist of release 2.2 has 66,072 cells and starts at
+57.8% on that core (65.3% with padding and halos), and the check's line asks
+for a core of 95.58 x 191.16 um. A netlist about 1.5% larger would leave the
+check's band of one point, and the outline has no room left to follow it.
 
 The two backlog SRAMs stand upright in the north corners, flush with the core
 edges, so that no short row remains beside them. The register file has all its
@@ -151,8 +152,8 @@ via to M5 whose M4 enclosure reached past the pin's inner end broke the
 spacing to that stripe. ``channel_macros.tcl`` therefore moves each SRAM in
 from its core edge, by less than one M5 pitch, until an M5 track lies just
 outside its pin edge, so that the via's enclosure covers only the outer half
-of each pin (the read backlog stands at x = 0.57 um and the write backlog
-ends at 95.02 um). Rows are cut
+of each pin (the read backlog stands at x = 0.28 um and the write backlog
+ends at 95.26 um). Rows are cut
 2 um around each SRAM, and row pieces narrower than 14 um are dropped because
 they would get no tap.
 
@@ -251,10 +252,14 @@ and the top's sign-off counted 214 markers there (S4).
 is one track high and reaches 11 nm beyond the cuts, as the top's own SRAM
 vias do.
 
-The M5 pattern leaves the rows east of the last VSS strap 5.1 um of rail to
-it, twice the run at any other edge, and the partition's worst VSS drop lay
-there (1.03% in S5, under the east SRAM). One more VSS strap 0.24 um inside
-the east edge shortens that run.
+The M5 pattern starts 0.81 um inside the west core edge, which puts a VDD
+strap 0.58 um inside the write backlog's pin edge. With that strap 0.34 um
+inside, the router reached one pin from an M5 track further in, and the via's
+M4 enclosure touched the register file's own VDD stripe. The
+pattern leaves the rows east of the last VSS strap 5.13 um of rail to it,
+against at most 3.51 um at any other edge, and the partition's worst VSS drop
+lay there (1.03% in S5, under the east SRAM). One more VSS strap 0.57 um
+inside the east edge shortens that run.
 
 Top floorplan
 -------------

@@ -27,10 +27,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Floorplan
-# The core is 1750 sites by 700 rows, 94.50 x 189.00 um, and the die adds 0.54 um at the sides and
-# 1.08 um at the ends, so that die and core are both exactly 2:1. doc/flow.rst derives the size.
+# The core is 1760 sites by 704 rows, 95.04 x 190.08 um, and the die adds 0.27 um at the sides and
+# 0.54 um at the ends, so that die and core are both exactly 2:1. doc/flow.rst derives the size.
 export DIE_AREA = 0 0 95.58 191.16
-export CORE_AREA = 0.54 1.08 95.04 190.08
+export CORE_AREA = 0.27 0.54 95.31 190.62
 export FASTROUTE_TCL = flow/scripts/routing_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -59,7 +59,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/padding.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/port_registers.tcl
 export PRE_RESIZE_TCL = flow/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/padding.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_repair.tcl
