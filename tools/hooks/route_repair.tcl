@@ -17,3 +17,6 @@ set_propagated_clock [all_clocks]
 
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Registers of the ends that the repair leaves short
+source flow/scripts/route_register_vt.tcl
