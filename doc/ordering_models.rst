@@ -85,8 +85,8 @@ and to ``ord_*`` have equal latency, so a request accepted in the cycle of a
 retirement never arrives ahead of its broadcast. A change that lengthens the
 broadcast path or shortens the request path must keep the rule. The model
 holds it as ``BROADCAST_FIRST``, and turning it off gives a trace of this kind
-(2,552 states in the run recorded here, a count that differs from run to run
-on 4 threads).
+(10,062 states in the run recorded here, a count that differs from run to
+run on 4 threads).
 
 Pipeline model
 --------------
@@ -112,10 +112,10 @@ firing per cycle, and every register and table of the request path:
 - one bank with two rows, registered row and column grants that take effect
   in the next cycle, and both pickers masked while either grant register is
   full
-- an age count in each entry, timed-out entries, blocked banks with their
-  count of finished lines, the rows held open, the ACT rule, the registered
-  preference for the current direction and the hold of a row after a column
-  command
+- an age count in each entry, timed-out entries, the bank's blocking for
+  each direction, its line budget with the direction that owns it, the rows
+  held open, the ACT rule, the registered preference for the current
+  direction and the hold of a row after a column command
 - the row picker's flags of started lines and timed-out hits, which take the
   mode of the cycle before, and the register of that mode, with which the row
   picker takes no row command in the first cycle of a new mode
@@ -181,8 +181,7 @@ The thresholds are scaled down with their order kept.
    * - stall condition
      - 128 cycles
      - 6 cycles
-   * - lines that a blocked bank finishes after each ACT while its timed-out
-       hits hold the row
+   * - line budget of a blocked bank, in finished lines
      - 16
      - 1
    * - refresh hold, from the expiry to the release
@@ -199,12 +198,15 @@ setting but not the default, an entry reaches its write or read age in the
 cycle in which it times out.
 
 One line is the smallest budget that keeps the rule of a blocked bank. The ACT
-of a blocked bank goes to a timed-out entry, and when the bank stays blocked
-after it, because another timed-out entry needs the other row, that entry
-holds the row only as a timed-out hit until its line starts. With a budget of
-0 it would lose the row at once, and the bank would be opened and closed for
-the two entries without end. With 1 it finishes its line. The model cannot
-tell a budget of 1 from a larger one (see Findings).
+of a blocked bank goes to a timed-out entry of the current direction and
+gives the budget to that direction. When the bank stays blocked after it,
+because another timed-out entry needs the other row, the entry holds the row
+only as a timed-out hit until its line starts. With a budget of 0 it would
+lose the row at once, and the bank would be opened and closed for the two
+entries without end. With 1 it finishes its line. Because the count runs on
+across turns, a line of one direction can use up the budget of the other,
+and the intake run then decides differently with a budget of 2 (see
+Findings).
 
 It checks the following:
 
@@ -257,10 +259,12 @@ is met once per batch, so a request that becomes the batch's oldest later does
 not hold the batch open. Step 4 is the rule for started lines of the other
 direction. Both cost turnarounds and row commands but no progress. Each of the
 four turns also costs the cycle in which the new mode takes no row command.
-Without that rule the row picker's flags of the old direction still hold R's
-row in the first cycle of write mode at steps 2 and 4, where R has timed out
-or started, so only two cycles are saved and the longest wait is 47 cycles
-(see Findings).
+Without that rule the row picker's flag of R's started line still holds its
+row in the first cycle of write mode at step 4, so three cycles are saved and
+the longest wait is 46 cycles (see Findings). At step 2 R has timed out, but
+the ACT that opened its row was granted in read mode while W blocked the
+bank, so the budget belongs to the reads and R's flag of a timed-out hit does
+not hold the row in write mode.
 
 The progress check is local to the channel, which is enough for the whole
 block. Because every channel receives its requests in acceptance order, the
@@ -295,24 +299,33 @@ models follow the same readings.
        some entry needs another row of it
    * - hit blocking
      - in a blocked bank the hits of started lines and of timed-out entries
-       of the current direction are exempt, the latter only until the line
-       budget is used up, and all others are blocked. A started line of the
-       other direction cannot issue before the mode turns, so its exemption,
-       which the channel's column picker has too, counts only for the stall
-       condition.
+       of the current direction are exempt, the latter only while the
+       current direction has line budget left, and all others are blocked. A
+       started line of the other direction cannot issue before the mode
+       turns, so its exemption, which the channel's column picker has too,
+       counts only for the stall condition.
    * - row held open
      - in a bank that is not blocked, by an eligible hit or a started line of
        the current direction or a recent column command. In a blocked bank,
        by a started line of the current direction, or by a timed-out hit of
-       the current direction until the line budget is used up. A started line
-       of the other direction does not hold its row, and its remaining column
-       commands follow in a later batch of its direction once its row is open
-       again.
+       the current direction while that direction has line budget left. A
+       started line of the other direction does not hold its row, and its
+       remaining column commands follow in a later batch of its direction
+       once its row is open again.
    * - line budget of a blocked bank
-     - the count of last column commands to the bank while it is blocked,
-       which restarts at each ACT to it and in every cycle in which it is not
-       blocked. It counts the last command of a line of the other direction
-       too, which can arrive in the first cycle of a new mode.
+     - a count of finished lines and the directions that own the budget,
+       kept per bank. In every cycle in which no timed-out entry of either
+       direction needs the bank for another row, the count restarts and both
+       directions own the budget. Otherwise each ACT to the bank restarts the
+       count and gives the budget to the direction of the mode in which the
+       ACT was granted (the mode of the cycle before the registered grant),
+       and each last column command to the bank, of either direction,
+       advances the count up to the budget. A timed-out hit has budget left
+       while the count is below the budget and the current direction owns
+       it. The count therefore runs on across turns while the bank stays
+       blocked for one direction, and an ACT granted in a batch of the other
+       direction leaves the blocked direction's timed-out hits without
+       budget.
    * - first cycle of a new mode
      - no row command, because the row picker's flags of started lines and
        timed-out hits still describe the old direction. The column picker
@@ -360,113 +373,113 @@ differ from run to run on 4 threads, and the time of each run.
    * - ``BROADCAST_AT_INSERT``
      - base
      - eligible bit differs from the table
-     - 132
+     - 243
      - 0 s
    * - ``NO_ROW_AT_TURN``
      - intake
      - PRE and a column command to one bank in one cycle
-     - 185,524
-     - 2 s
+     - 441,528
+     - 4 s
+   * - ``STARTED_LINE_EXEMPT``
+     - intake
+     - PRE in the middle of a line
+     - 6,521,787
+     - 88 s
    * - ``SERVED_GUARD``
      - base
      - the mode turns every two cycles and nothing issues
-     - 9,133,309
-     - 102 s
+     - 9,085,057
+     - 94 s
    * - ``ACT_FOR_DIRECTION``
      - base
      - progress bound of 49 broken, passes with a bound of 100
-     - 6,467,741
-     - 70 s
+     - 9,812,260
+     - 105 s
    * - ``NO_ROW_AT_TURN``
      - base and write
-     - no counterexample, longest wait 47 cycles
-     - 9,417,804 and 9,351,880
-     - 117 and 115 s
+     - no counterexample, longest wait 46 cycles
+     - 9,399,759 and 9,495,483
+     - 99 and 102 s
    * - ``STARTED_CURRENT_ONLY``
      - base and write
      - no counterexample
-     - 10,435,838 and 10,429,904
-     - 116 and 115 s
+     - 10,699,088 and 10,711,323
+     - 130 and 114 s
    * - ``BLOCKED_LINE_BUDGET``
      - base and write
      - no counterexample
      - 10,175,678 and 10,169,812
-     - 130 and 128 s
+     - 104 and 108 s
    * - ``BLOCKED_LINE_BUDGET``
      - intake
      - no counterexample
      - 9,216,613
-     - 142 s
+     - 130 s
    * - ``STALL_ESCAPE``
      - base and write
      - no counterexample
-     - 10,181,682 and 10,174,253
-     - 132 and 133 s
+     - 10,439,560 and 10,450,602
+     - 114 and 111 s
    * - ``STARTED_LINE_EXEMPT``
      - base and write
      - no counterexample
-     - 10,182,232 and 10,175,080
-     - 119 and 117 s
-   * - ``STARTED_LINE_EXEMPT``
-     - intake
-     - no counterexample
-     - 9,881,643
-     - 169 s
+     - 10,423,562 and 10,435,813
+     - 117 and 114 s
    * - ``TIMED_OUT_ACT``
      - base and write
      - no counterexample
-     - 10,182,232 and 10,175,080
-     - 118 and 117 s
+     - 10,440,398 and 10,451,445
+     - 109 and 114 s
    * - ``TIMED_OUT_ACT``
      - intake
      - no counterexample
-     - 9,800,067
-     - 157 s
+     - 9,822,725
+     - 143 s
    * - ``TIMED_OUT_EXEMPT``
      - base and write
      - no counterexample
-     - 10,157,855 and 10,147,745
-     - 120 and 116 s
+     - 10,436,548 and 10,447,301
+     - 112 and 108 s
    * - ``TIMED_OUT_EXEMPT``
      - intake
      - no counterexample
-     - 9,425,122
-     - 178 s
+     - 9,766,189
+     - 133 s
    * - ``POP_PRIORITY``
      - base and write
      - no counterexample
-     - 10,182,232 and 10,175,080
-     - 125 and 133 s
+     - 10,440,398 and 10,451,445
+     - 111 and 108 s
    * - ``POP_BLOCKS_BYPASS``
      - intake
      - no counterexample
-     - 9,881,643
-     - 155 s
+     - 9,936,177
+     - 149 s
    * - ``CURRENT_FIRST``
      - base and write
      - no counterexample
-     - 10,181,362 and 10,174,199
-     - 115 and 108 s
+     - 10,439,391 and 10,450,423
+     - 113 and 113 s
    * - ``RECENT_ROW_HOLD``
      - base and write
      - no counterexample
-     - 8,063,519 and 8,203,790
+     - 8,211,072 and 8,362,701
      - 88 and 93 s
    * - ``READ_BATCH_WITH_WATERMARK``
      - base and write
      - no counterexample
-     - 10,089,005 and 9,987,096
-     - 112 and 109 s
+     - 10,373,239 and 10,267,761
+     - 114 and 115 s
    * - ``DRAIN_BEFORE_TURN``
      - base and write
      - no counterexample
-     - 10,723,169 and 10,678,757
-     - 148 and 145 s
+     - 10,703,702 and 10,694,374
+     - 116 and 118 s
    * - ``TURN_TO_ELIGIBLE``
      - base and write
      - no counterexample
-     - 7,581,378 and 7,581,378
-     - 91 and 96 s
+     - 7,843,117 and 7,843,117
+     - 86 and 82 s
 
 Without ``BROADCAST_AT_INSERT`` an entry inserted in the cycle that its
 predecessor's broadcast arrives stays ineligible, which the plan already
@@ -475,15 +488,18 @@ forbids.
 Without ``NO_ROW_AT_TURN`` the intake run finds a PRE and a WR to one bank in
 one cycle. A read batch on row 1 ends while a write W of the bucket, which
 needs row 0, and a write O of another bucket, which hits row 1, have both
-timed out in the window. In the first cycle of write mode W blocks the bank.
+timed out in the window. The batch's last read line finishes in the cycle
+before W times out, so the count has not advanced, and row 1 was opened while
+the bank was blocked for neither direction, so the writes own the budget. In
+the first cycle of write mode W blocks the bank.
 The column picker reads each entry's own flags, so O is exempt as a timed-out
 hit of the current direction and gets its WR. The row picker's flags of
 timed-out hits still describe the reads, so nothing holds row 1 there, and W
 gets its PRE in the same cycle. The same lag could let a PRE close a started
 line of the new direction. The base and write runs cannot reach the case,
 because it needs two eligible entries of one direction. They pass, and without
-the rule their longest wait is 47 cycles (both runs pass at 47 and fail at
-46), against 49 with it.
+the rule their longest wait is 46 cycles (both runs pass at 46 and fail at
+45), against 49 with it.
 
 Without ``SERVED_GUARD`` the ages end a batch before its oldest entry has
 issued. A read R0 of row 1 and a write W0 of row 0, both past their ages,
@@ -492,13 +508,13 @@ turns the mode at once. In read mode R0 has timed out and blocks the bank, so
 row 0 is closed, and the write's age turns the mode back before row 1 opens.
 The mode changes every two cycles, the bank alternates between ACT and PRE,
 and neither request issues. A run with a bound of 100 fails in the same loop
-(382,947 states). This is the overload case that the served mark exists for.
+(11,847,040 states). This is the overload case that the served mark exists for.
 
 Without ``ACT_FOR_DIRECTION`` a bank that the current direction needs can be
 opened for an older entry of the other direction, which the current direction
 then closes again. In the model this only lengthens the wait. The variant
 breaks the bound of 49 and passes a bound of 100 with the reads watched
-(10,617,272 states).
+(10,898,933 states).
 
 Without ``STARTED_CURRENT_ONLY`` a started line holds its row in both
 directions. The runs pass. The rule is needed where a batch keeps issuing in
@@ -508,21 +524,43 @@ instead, as the paragraph on ``STALL_ESCAPE`` below shows.
 
 Without ``BLOCKED_LINE_BUDGET`` a timed-out hit of the current direction
 holds a blocked bank's row however many lines the bank has finished. No run
-finds a counterexample. The runs reach fewer states only because they keep no
-count, and at the model's size the budget never changes a decision. A check
-added to the intake run for the purpose finds no state in which the budget is
-used up while a timed-out hit that has not started waits in the blocked bank.
-With a budget of 2 the intake run reaches exactly the states that it reaches
-with 1, so a blocked bank of the model never finishes a second line after its
-ACT. The chain that the rule bounds (design review finding T3) needs the PRE
-timing, which the model does not have (see Results).
+finds a counterexample. The runs reach fewer states, in part because they
+keep no count and no owner, but the budget also changes decisions, in two
+ways.
+
+- In the intake run a read batch on row 1 finishes a read line while a write
+  W of the bucket, which needs row 0, has timed out and blocks the bank for
+  writes. The line advances the count, so in the following write batch a
+  timed-out write O of another bucket that hits row 1 has no budget left. O
+  gets no WR, and row 1 is precharged for W.
+- In all three runs an ACT granted in a batch while the bank is blocked for
+  the other direction gives the budget to the batch's own direction. In the
+  first cycle of the next mode the row picker's flag of a timed-out hit of
+  the old direction then no longer holds the row, because the budget is
+  tested for the current mode. No row command is granted in that cycle, so
+  only the registered flag that gives the current direction the row slot
+  changes.
+
+A check added for the purpose keeps beside the budget a count without an
+owner that restarts at each ACT and in every cycle in which the bank is not
+blocked for the current direction, and stops where the two would let the
+pickers decide differently. The base and write runs stop on the second case.
+With the first cycle of a new mode left out of the row picker's comparison,
+they find no other difference (10,446,952 and 10,456,713 states). The intake
+run still stops on the first case, in the column picker, with the first cycle
+of a new mode left out of both comparisons. So the model tells the two rules
+apart, and it passes with both. With a budget of 2 the intake run
+reaches 11,208,750 states against 9,936,177 with 1, and the same kind of
+check finds the first case there too, where the read line has used the only
+line of the budget. The chain that the rule bounds (design review finding
+T3) needs the PRE timing, which the model does not have (see Results).
 
 Without ``STALL_ESCAPE`` the runs pass with slightly fewer states, so the
 stall condition acts in the model but is not needed for the bound. Under
 ``STARTED_CURRENT_ONLY`` a started line of the other direction holds no row,
 so the new batch can always close the bank for its own row. With
 ``STARTED_CURRENT_ONLY`` turned off as well, the base run finds a channel that
-stops for good (1,939,999 states). A refresh holds a read R0 after its first
+stops for good (5,667,381 states). A refresh holds a read R0 after its first
 column command while the batch is due to turn, the wait for started lines runs
 out, and the mode turns to write with R0's line open. The bank's ACT, decided
 in the last cycle of read mode, goes to R0's row. A write W0 of the other row
@@ -533,14 +571,25 @@ then on every cycle repeats. With the stall condition the batch gives way
 after 128 cycles (6 in the model) to R0's ready hit, R0 finishes, and W0 gets
 its row.
 
-Without ``STARTED_LINE_EXEMPT`` all three runs reach exactly the states that
-they reach with the rule, so at the model's size the rule never changes a
-decision. A started line of the current direction meets a blocked bank only
-beside a second eligible entry of its direction. At the model's starvation age
-of 2 cycles such a line has timed out by the time it can issue its second
-column command, so it is exempt as a timed-out hit as well. In the channel the
-rule keeps the four column commands of a line of the current direction on one
-open row, and the directed test below covers it.
+Without ``STARTED_LINE_EXEMPT`` the intake run finds a PRE in the middle of a
+line of the current direction. A write O of another bucket issues the first
+column command of its line on row 1. An older write of the bucket takes the
+next column commands, and the wait for started lines runs out, so the mode
+turns to read with O's line open. In the read batch a write W of the bucket,
+which needs row 0, times out and blocks the bank for writes, and a read line
+on row 1 finishes and uses up the budget. In the next write batch O has timed
+out too, but it has no budget left, so only the rule for started lines holds
+row 1. Without it W gets its PRE while O's line is half done. At the model's
+starvation age of 2 cycles a started line has always timed out by the time it
+can issue its second column command, so in the model the rule matters only
+where the line has no budget left as a timed-out hit. The base and write runs
+pass and reach fewer states than with the rule. There the rule acts only in
+the first cycle of a new mode, where an ACT granted in the old batch has given
+the old direction the budget, and the row picker's flag of a started line of
+the old direction is then its only hold on the row. A check added to the base
+run for the purpose finds the rule acting in no other cycle (10,440,398
+states). In the channel the rule keeps the four column commands of a line of
+the current direction on one open row, and the directed test below covers it.
 
 Three more variants reach exactly the states of the runs they come from,
 ``TIMED_OUT_ACT`` on the base and write runs. That rule acts only when a bank
@@ -556,7 +605,7 @@ backlogs can pop in one cycle, which needs more requests than the base run
 holds. ``POP_BLOCKS_BYPASS`` acts only when a bypass finds room while a pop of
 its own kind is in flight. The intake run reaches a pop that waits behind a
 bypass of the other kind (a check added for the purpose found one within
-19,000 states), but under the current rules never a bypass that would overtake
+313,534 states), but under the current rules never a bypass that would overtake
 a pop of its own kind. With an earlier form of the batch and row rules the
 intake run did reach it. Read R0 of the bucket waited in the read backlog
 while the window held a write, a request of another bucket and the reservation
@@ -571,10 +620,11 @@ directed test covers it.
 ``TIMED_OUT_EXEMPT`` changes the base run only in the first cycle of a new
 mode, and it changes decisions on the intake run but breaks no check there. A
 check added to the base run for the purpose finds no timed-out hit of the
-current direction in a blocked bank, because that too needs a second eligible
-entry of one direction. In the first cycle of a new mode the row picker's
-flags still describe the old direction, and a timed-out hit of the old
-direction then holds the row in the row picker. No row command is granted in
+current direction in a blocked bank (10,440,398 states), because that too
+needs a second eligible entry of one direction. In the first cycle of a new
+mode the row picker's flags still describe the old direction, and a timed-out
+hit of the old direction then holds the row in the row picker while the new
+direction owns the budget. No row command is granted in
 that cycle, but the registered flag that gives the current direction the row
 slot in the next cycle changes with it, as it does in the channel.
 
@@ -654,15 +704,17 @@ device timing.
      - the four requests above in channels 0 and 1, with W0 and R0 held in
        their backlogs by full windows. All four must complete.
 
-The tests of ``POP_BLOCKS_BYPASS``, ``STARTED_LINE_EXEMPT`` and
-``STALL_ESCAPE`` come from traces of earlier forms of the batch and row rules.
-The model no longer produces the first two, and the third only with
-``STARTED_CURRENT_ONLY`` turned off as well, so these tests now stand on their
-own. So do the tests of design review findings R3, T2 and T3, whose cases the
-model cannot reach (see Results). The counterexample of ``NO_ROW_AT_TURN``, a
-timed-out hit that gets its column command in the first cycle of a new mode
-while a timed-out entry of the same direction gets a PRE for another row of
-the bank, has no directed test yet.
+The model does not produce the case of the ``POP_BLOCKS_BYPASS`` test, and
+produces that of the ``STALL_ESCAPE`` test only with ``STARTED_CURRENT_ONLY``
+turned off as well, so these two tests stand on their own. So do the tests of
+design review findings R3, T2 and T3, whose cases the model cannot reach (see
+Results). Two counterexamples have no directed test yet. In that of
+``NO_ROW_AT_TURN`` a timed-out hit gets its column command in the first cycle
+of a new mode while a timed-out entry of the same direction gets a PRE for
+another row of the bank. In that of ``STARTED_LINE_EXEMPT`` a started write
+line stays open through a read batch, in which a read line uses up the budget
+of the bank that a timed-out write blocks, and the row must stay open until
+the started line has finished in the next write batch.
 
 Results
 -------
@@ -678,31 +730,31 @@ Results
    * - ``ordering_messages``
      - 161,024
      - 539,008
-     - 5 s
+     - 4 s
      - pass
    * - ``ordering_pipeline``, base run (reads watched)
-     - 10,182,232
-     - 20,487,709
-     - 112 to 129 s
+     - 10,440,398
+     - 21,052,351
+     - 107 s
      - pass
    * - ``ordering_pipeline``, write run
-     - 10,175,080
-     - 20,520,591
-     - 127 to 133 s
+     - 10,451,445
+     - 21,126,263
+     - 114 s
      - pass
    * - ``ordering_pipeline``, intake run
-     - 9,881,643
-     - 26,952,855
-     - 154 to 169 s
+     - 9,936,177
+     - 26,850,466
+     - 141 s
      - pass
 
 All ran on 4 threads, compiled with ``-O2 -mcx16``, on a machine that other
 work shared, so the times vary by up to 40% between runs, and the intake run
 has the least margin to the limit of 300 s. The variants in the findings
 table ran in the same way (``make -C model variants``). The runs at other
-progress bounds, the runs with two rules turned off and the four runs with a
-check added for the purpose, one of them with a budget of 2, were made by hand
-with the same options.
+progress bounds, the run with two rules turned off, the run with a budget of
+2 and the runs with a check added for the purpose were made by hand with the
+same options.
 
 The pipeline model has one bank, so it cannot reach a batch that keeps
 issuing in other banks and therefore never turns. That is the case that

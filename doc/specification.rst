@@ -627,18 +627,22 @@ in `Same-ID ordering models <ordering_models.rst>`_. Without the
 broadcast-first rule of the partition ports, eligibility at insertion, the
 served mark of the batches or the row picker's pause in the first cycle of a
 new mode, the models break order, the eligible bit, progress or the rule that
-PRE and a column command never go to one bank in one cycle. They find nothing
-without the exemption of started lines, because at their starvation age a
-started line has also timed out, nor without the 128-cycle condition, the rule
-that a started line holds its row only in its own direction or the line
-budget of a blocked bank, whose cases need more than one bank, the PRE timing
-or a starvation age longer than the 128-cycle condition. Without both the
+PRE and a column command never go to one bank in one cycle. Without the
+exemption of started lines the intake run finds a PRE in the middle of a
+line, because a read line can use up the budget of a bank that a write
+blocks, and the base runs find nothing, because at their starvation age a
+started line has also timed out. They find nothing without the 128-cycle
+condition, the rule that a started line holds its row only in its own
+direction or the line budget of a blocked bank, whose cases need more than
+one bank, the PRE timing or a starvation age longer than the 128-cycle
+condition. Without both the
 128-cycle condition and the rule for started lines, the pipeline model finds a
 channel that stops for good. Neither model has two buckets of one direction in
 a channel or a bank in each of two channels, so the starvation rule within one
 direction and the cross-channel case are also covered by directed tests. Each
-counterexample becomes a directed test, except that of the pause in the first
-cycle of a new mode, which has none yet.
+counterexample becomes a directed test, except those of the pause in the
+first cycle of a new mode and of the exemption of started lines, which have
+none yet.
 
 Requests on one line
 --------------------

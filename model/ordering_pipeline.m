@@ -23,7 +23,7 @@ const
   REFRESHES: 1;        -- refreshes that the surroundings may request in one run
   RECENT_CYCLES: 2;    -- cycles after a column command in which its row stays open
   KEEP_ENTRIES: 1;     -- entries of the other direction that its pops fill first
-  BLOCKED_LINES: 1;    -- line budget of a blocked bank after each ACT
+  BLOCKED_LINES: 1;    -- line budget of a blocked bank
   PROGRESS_BOUND: 49;  -- cycles the next request of a bucket may wait
   OTHER_REQUESTS: 0;   -- requests of other buckets at once, which take entries but follow no sequence
   PROGRESS_CHECK: true;  -- the bound above, which the intake run leaves out
@@ -36,7 +36,7 @@ const
   POP_BLOCKS_BYPASS: true;     -- no bypass while a pop of its kind is in flight
   BROADCAST_AT_INSERT: true;
   TIMED_OUT_EXEMPT: true;      -- timed-out hits of the current direction are not blocked
-  BLOCKED_LINE_BUDGET: true;   -- and hold the row only until the bank has finished BLOCKED_LINES lines
+  BLOCKED_LINE_BUDGET: true;   -- and hold the row only while their direction has budget left
   NO_ROW_AT_TURN: true;        -- no row command in the first cycle of a new mode
   ACT_FOR_DIRECTION: true;     -- a bank that the current direction needs takes its ACT from it
   CURRENT_FIRST: true;         -- row commands go to the current direction first
@@ -139,7 +139,8 @@ var
   broadcast: array [0..1] of Retirement;   -- slot 0 this channel, slot 1 another
   current_waiting: boolean;  -- an entry of the current direction wanted a row command
   recent_count: 0..RECENT_CYCLES;
-  blocked_lines: 0..BLOCKED_LINES;   -- lines finished since the last ACT while the bank is blocked
+  blocked_lines: 0..BLOCKED_LINES;   -- lines finished while the bank is blocked
+  budget_owner: array [Direction] of boolean;   -- directions that own the line budget
   write_mode: boolean;
   turned: boolean;           -- the mode changed at the end of the last cycle
   batch: 0..BATCH_MAX;
@@ -194,16 +195,19 @@ begin
   return entry[i].valid & entry[i].eligible & entry[i].age >= STARVE_AGE;
 end;
 
--- the blocked bank has finished its budget of lines since its last ACT
-function spent(): boolean;
+-- the blocked bank has no line budget left for direction d
+function spent(d: Direction): boolean;
 begin
-  return BLOCKED_LINE_BUDGET & blocked_lines = BLOCKED_LINES;
+  return BLOCKED_LINE_BUDGET & (blocked_lines = BLOCKED_LINES | !budget_owner[d]);
 end;
 
--- a timed-out hit of direction d that a blocked bank leaves alone
+-- A timed-out hit of direction d that a blocked bank leaves alone. The budget
+-- is that of the current mode, which the row picker tests also in the first
+-- cycle of a new mode, when its flags still describe the old direction.
 function exempt_hit(i: Slot; d: Direction): boolean;
 begin
-  return TIMED_OUT_EXEMPT & timed_out(i) & hits(i) & entry[i].direction = d & !spent();
+  return TIMED_OUT_EXEMPT & timed_out(i) & hits(i) & entry[i].direction = d
+         & !spent(mode_direction());
 end;
 
 -- a started line of direction d that holds its row
@@ -409,6 +413,9 @@ begin
   current_waiting := false;
   recent_count := 0;
   blocked_lines := 0;
+  for e: Direction do
+    budget_owner[e] := true;
+  end;
   batch_served := false;
   bank_open := false;
   undefine bank_row;
@@ -436,6 +443,7 @@ var
   mode: Direction;
   summary: Direction;
   masked: boolean;
+  blocked: array [Direction] of boolean;
   blocking: boolean;
   oldest_served: boolean;
   oldest_next: 0..WINDOW;
@@ -495,8 +503,11 @@ begin
   -- registered grants mask the bank for both pickers
   masked := column_grant > 0 | row_grant != NO_ROW;
 
-  -- only a timed-out entry of the current direction blocks the bank
-  blocking := exists i: Slot do timed_out(i) & entry[i].direction = mode & !hits(i) end;
+  -- blocking for each direction, of which only the current one acts on the pickers
+  for e: Direction do
+    blocked[e] := exists i: Slot do timed_out(i) & entry[i].direction = e & !hits(i) end;
+  end;
+  blocking := blocked[mode];
 
   -- The row picker's flags of started lines and timed-out hits are registered
   -- for the mode of the cycle before, so after a turn they describe the old one.
@@ -713,12 +724,30 @@ begin
     recent_count := recent_count - 1;
   end;
 
-  -- line count of the blocked bank, from the registered grants
+  -- line budget of the blocked bank, from the registered grants
   if BLOCKED_LINE_BUDGET then
-    if !blocking | row_grant = ACT then
+    if !blocked[READ] & !blocked[WRITE] then
       blocked_lines := 0;
+      for e: Direction do
+        budget_owner[e] := true;
+      end;
+    elsif row_grant = ACT then
+      -- the ACT was granted in the mode of the cycle before
+      blocked_lines := 0;
+      for e: Direction do
+        budget_owner[e] := e = summary;
+      end;
     elsif column_last & blocked_lines < BLOCKED_LINES then
       blocked_lines := blocked_lines + 1;
+    end;
+
+    -- The count and its owner are read only at a hit, and a closed bank is
+    -- reopened by an ACT, which restarts both.
+    if !bank_open then
+      undefine blocked_lines;
+      undefine budget_owner;
+    elsif blocked_lines = BLOCKED_LINES then
+      undefine budget_owner;
     end;
   end;
 
