@@ -4125,6 +4125,253 @@ module grebe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // chain_turn and read_chain_turn: a blocked bank whose row the other direction opens
+  // again for a same-ID chain
+
+  // Channel 2 keeps a chain of 40 lines of ID 5 outstanding on row 0x32c of bank 4 (bank
+  // group 1, bank 0), 6 lines of ID 6 on row 0x077 of bank 5 and 12 lines of other IDs
+  // on row 0x100 in bank groups 0, 2 and 3, all in the chain's direction, and 6 lines of
+  // the other direction on row 0x32c of bank 4. 1,512 cycles in, a line X of ID 7 to row
+  // 0x45b of bank 4 follows. Once X has timed out, a batch of its direction can spend
+  // the chain's 16 lines, open the bank for X and reach its length of 256 commands
+  // before X's first column command, and the next batch of the other direction opens
+  // row 0x32c again for its own lines. If the next batch of X's direction gave the
+  // chain another 16 lines, this would repeat for as long as the chain lasts.
+  //
+  // The 6 lines of the other direction leave room for 56 of X's direction in the
+  // window, so X waits in its backlog behind at most two lines and enters the window in
+  // the first batch of its direction after its handshake, within about one batch pair
+  // (600 cycles). It reaches its direction's age of 1,024 cycles at most that long
+  // after, so from then on each batch of the other direction ends once it has served
+  // its oldest entry, at worst after a PRE, ACT and four column commands on bank 4
+  // (about 80 cycles). A batch of X's direction lasts at most 256 commands, about 400
+  // cycles with its row commands. The chain lines older than X, at most 40, finish at
+  // 16 or more per batch, so X ranks first in the bank after three more batch pairs.
+  // One batch may then open the bank for X without X's column command, a batch of the
+  // other direction opens row 0x32c again, and in the next batch the chain has no
+  // lines left, so X gets its PRE, ACT and four column commands (about 70 cycles).
+  // That is about 600 + 1,024 + 4 x 480 + 150 = 3,700 cycles, and we allow 4,000 from
+  // X's handshake.
+  localparam int TURN_CHANNEL = 2;
+  localparam int TURN_BANK = 4;
+  localparam int TURN_CHAIN_ROW = 'h32c;
+  localparam int TURN_LEAD_CYCLES = 1512;
+  localparam int TURN_ACCEPT_LIMIT_CYCLES = 2000;
+  localparam int TURN_LIMIT_CYCLES = 4000;
+  localparam int TURN_CHAIN_DEPTH = 40;
+  localparam int TURN_PAIR_DEPTH = 6;
+  localparam int TURN_FILLER_DEPTH = 12;
+  localparam int TURN_OTHER_DEPTH = 6;
+  localparam logic [9:0] TURN_CHAIN_ID = 10'h005;
+  localparam logic [9:0] TURN_PAIR_ID = 10'h006;
+  localparam logic [9:0] TURN_BLOCKED_ID = 10'h007;
+  localparam logic [9:0] TURN_ID_BASE = 10'h200;
+
+  // ACTs of the chain's row to the watched bank, and runs of RD and WR on its channel
+  longint turn_row_activates;
+  longint turn_runs [2];
+  logic   turn_last_write;
+  logic   turn_seen_column;
+
+  initial begin
+    turn_row_activates = 0;
+    turn_runs = '{0, 0};
+    turn_last_write = 1'b0;
+    turn_seen_column = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (armed && phy_row_valid[TURN_CHANNEL] && phy_row_cmd[2*TURN_CHANNEL +: 2] == CMD_ACT
+        && phy_row_bank[4*TURN_CHANNEL +: 4] == 4'(TURN_BANK)
+        && phy_row_addr[16*TURN_CHANNEL +: 16] == 16'(TURN_CHAIN_ROW)) begin
+      turn_row_activates++;
+    end
+    if (armed && phy_col_valid[TURN_CHANNEL]) begin
+      if (!turn_seen_column || phy_col_write[TURN_CHANNEL] != turn_last_write) begin
+        turn_runs[phy_col_write[TURN_CHANNEL]]++;
+      end
+      turn_last_write = phy_col_write[TURN_CHANNEL];
+      turn_seen_column = 1'b1;
+    end
+  end
+
+  function automatic longint turn_lines_done(logic write, ref logic [9:0] ids [$]);
+    longint total;
+    total = 0;
+    foreach (ids[k]) total += lines_done[write][ids[k]];
+    return total;
+  endfunction
+
+  task automatic turn_send(logic write, int bank_group, int bank, int row, int column,
+                           logic [9:0] id);
+    if (write) send_write(address_of(TURN_CHANNEL, bank_group, bank, row, column), id);
+    else send_read(address_of(TURN_CHANNEL, bank_group, bank, row, column), id);
+  endtask
+
+  task automatic chain_turn_case(logic write);
+    logic [9:0] filler_ids [$];
+    logic [9:0] other_ids [$];
+    logic       traffic_on;
+    longint     chain_sent;
+    longint     pair_sent;
+    longint     filler_sent;
+    longint     other_sent;
+    longint     chain_before;
+    longint     pair_before;
+    longint     filler_before;
+    longint     other_before;
+    longint     sent;
+    longint     accepted;
+    longint     done;
+    longint     chain_at_handshake;
+    longint     chain_finished;
+    longint     activates_before;
+    longint     precharges_before;
+    longint     reopens_before;
+    longint     runs_before;
+    longint     reopens;
+    longint     runs;
+    int         age;
+    int         groups [3];
+    string      kind;
+    string      part;
+    string      figures;
+    kind = direction(write);
+    part = "chain turn";
+    if (!write) part = "read chain turn";
+    age = 16 * int'(shadow[REG_SCHED2 >> 2][7:0]);
+
+    // IDs from 0x200 up, in the chain's direction without the buckets of IDs 5, 6 and 7
+    for (int k = 0; k < BUCKETS; k++) begin
+      logic [9:0] id;
+      id = TURN_ID_BASE + 10'(k);
+      other_ids.push_back(id);
+      if (bucket_of(id) != bucket_of(TURN_CHAIN_ID) && bucket_of(id) != bucket_of(TURN_PAIR_ID)
+          && bucket_of(id) != bucket_of(TURN_BLOCKED_ID)) begin
+        filler_ids.push_back(id);
+      end
+    end
+    groups = '{0, 2, 3};
+
+    chain_before = lines_done[write][TURN_CHAIN_ID];
+    pair_before = lines_done[write][TURN_PAIR_ID];
+    filler_before = turn_lines_done(write, filler_ids);
+    other_before = turn_lines_done(!write, other_ids);
+    chain_sent = 0;
+    pair_sent = 0;
+    filler_sent = 0;
+    other_sent = 0;
+    chain_at_handshake = chain_before;
+    activates_before = activates[TURN_CHANNEL][TURN_BANK];
+    precharges_before = precharges[TURN_CHANNEL][TURN_BANK];
+    reopens_before = turn_row_activates;
+    runs_before = turn_runs[write];
+    accepted = -1;
+    traffic_on = 1'b1;
+    fork
+      // each kind topped up at its completions
+      while (traffic_on) begin
+        while (chain_sent - (lines_done[write][TURN_CHAIN_ID] - chain_before) < TURN_CHAIN_DEPTH) begin
+          turn_send(write, 1, 0, TURN_CHAIN_ROW, int'(chain_sent % 8), TURN_CHAIN_ID);
+          chain_sent++;
+        end
+        while (pair_sent - (lines_done[write][TURN_PAIR_ID] - pair_before) < TURN_PAIR_DEPTH) begin
+          turn_send(write, 1, 1, 'h077, int'(pair_sent % 16), TURN_PAIR_ID);
+          pair_sent++;
+        end
+        while (filler_sent - (turn_lines_done(write, filler_ids) - filler_before)
+               < TURN_FILLER_DEPTH) begin
+          turn_send(write, groups[$urandom_range(0, 2)], $urandom_range(0, 3), 'h100,
+                    $urandom_range(0, 15), filler_ids[filler_sent % filler_ids.size()]);
+          filler_sent++;
+        end
+        while (other_sent - (turn_lines_done(!write, other_ids) - other_before) < TURN_OTHER_DEPTH) begin
+          turn_send(!write, 1, 0, TURN_CHAIN_ROW, $urandom_range(8, 15),
+                    other_ids[other_sent % other_ids.size()]);
+          other_sent++;
+        end
+        @(posedge clk);
+      end
+
+      // X, then its completion or the bound
+      begin
+        wait_cycles(TURN_LEAD_CYCLES);
+        sent = cycle;
+        turn_send(write, 1, 0, 'h45b, 9, TURN_BLOCKED_ID);
+        while (last_handshake[write][TURN_BLOCKED_ID] < sent
+               && cycle - sent <= TURN_ACCEPT_LIMIT_CYCLES) begin
+          @(posedge clk);
+        end
+        if (last_handshake[write][TURN_BLOCKED_ID] >= sent) begin
+          accepted = last_handshake[write][TURN_BLOCKED_ID];
+          chain_at_handshake = lines_done[write][TURN_CHAIN_ID];
+          activates_before = activates[TURN_CHANNEL][TURN_BANK];
+          precharges_before = precharges[TURN_CHANNEL][TURN_BANK];
+          reopens_before = turn_row_activates;
+                runs_before = turn_runs[write];
+          while (last_line_done[write][TURN_BLOCKED_ID] <= accepted
+                 && cycle - accepted <= TURN_LIMIT_CYCLES) begin
+            @(posedge clk);
+          end
+        end
+        traffic_on = 1'b0;
+      end
+    join
+
+    done = last_line_done[write][TURN_BLOCKED_ID];
+    chain_finished = lines_done[write][TURN_CHAIN_ID] - chain_at_handshake;
+    reopens = turn_row_activates - reopens_before;
+    runs = turn_runs[write] - runs_before;
+    figures = $sformatf("%0d %ss of ID 0x%h to row 0x%0h finished over %0d runs of %s and bank %0d of channel %0d took %0d PRE and %0d ACT, %0d of them to row 0x%0h",
+                        chain_finished, kind, TURN_CHAIN_ID, TURN_CHAIN_ROW, runs,
+                        write ? "WR" : "RD", TURN_BANK, TURN_CHANNEL,
+                        precharges[TURN_CHANNEL][TURN_BANK] - precharges_before,
+                        activates[TURN_CHANNEL][TURN_BANK] - activates_before, reopens,
+                        TURN_CHAIN_ROW);
+    if (accepted < 0) begin
+      fail("setup", $sformatf("the %s of ID 0x%h was not accepted within %0d cycles beside the chain of ID 0x%h",
+                              kind, TURN_BLOCKED_ID, TURN_ACCEPT_LIMIT_CYCLES, TURN_CHAIN_ID));
+    end else if (done <= accepted) begin
+      fail("progress", $sformatf("the %s of ID 0x%h to row 0x45b of bank %0d of channel %0d unfinished %0d cycles after its handshake at cycle %0d, while %s",
+                                 kind, TURN_BLOCKED_ID, TURN_BANK, TURN_CHANNEL,
+                                 TURN_LIMIT_CYCLES, accepted, figures));
+    end else begin
+      $display("%s: the %s of ID 0x%h finished %0d cycles after its handshake at a starvation age of %0d cycles, while %s",
+               part, kind, TURN_BLOCKED_ID, done - accepted, age, figures);
+      if (done - accepted < age - 16) begin
+        fail("row hold", $sformatf("the %s of ID 0x%h finished %0d cycles after its handshake, before it could time out, so the chain did not hold the row",
+                                   kind, TURN_BLOCKED_ID, done - accepted));
+      end
+    end
+    wait_drained(5000);
+  endtask
+
+  // the write chain at the reset values of every register but CTRL
+  task automatic run_chain_turn();
+    watchdog_cycles = cycle + 20000;
+    start_scheduler(default_timing(), 1'b0, 0, 1'b0, 1'b0);
+    chain_turn_case(1'b1);
+  endtask
+
+  // The read chain with tRTP at 11, a read batch of 256 commands and write watermarks of
+  // 4 and 1. At the default tRTP of 4 a blocked bank's PRE can follow a chain line 5
+  // cycles after its last RD, before the next line becomes eligible 7 cycles after it,
+  // so a read chain loses the row after every line and the budget never binds. The
+  // watermarks let the 6 writes end a read batch at its length, as a write batch ends.
+  localparam int READ_TURN_T_RTP = 11;
+
+  task automatic run_read_chain_turn();
+    timing_t set;
+    watchdog_cycles = cycle + 20000;
+    set = default_timing();
+    set.t_rtp = 16'(READ_TURN_T_RTP);
+    register_write(REG_SCHED0, 32'h0000_0104);
+    register_write(REG_SCHED1, 32'h0100_0100);
+    start_scheduler(set, 1'b0, 0, 1'b0, 1'b0);
+    chain_turn_case(1'b0);
+  endtask
+
+  // ------------------------------------------------------------------
   // refresh_zero_timing: tRP and tRFCab at 0, which act as 1
 
   // The row picker takes no row command in the cycle after a PREab or REFab, so a tRP or
@@ -4522,6 +4769,10 @@ module grebe_tb;
         run_chain_hold();
         start_over();
         run_started_other();
+        start_over();
+        run_chain_turn();
+        start_over();
+        run_read_chain_turn();
       end
       "refresh_modes": begin
         run_refresh_modes();
