@@ -25,10 +25,10 @@ grebe,setup_slack_ns,0.077053
 grebe,synth_cells,32240
 grebe,timed_endpoints,30888
 grebe,wire_length_um,370513
-grebe_channel,bench_channel_issue_pct,80.43
-grebe_channel,bench_cycles,27341
+grebe_channel,bench_channel_issue_pct,80.38
+grebe_channel,bench_cycles,27349
 grebe_channel,bench_idle_latency_max,8
-grebe_channel,bench_scan_out_gating_cycles,27337
+grebe_channel,bench_scan_out_gating_cycles,27345
 grebe_channel,bench_scan_out_gating_misses,0
 grebe_channel,bench_scan_out_gating_pclk_cycles,2428
 grebe_channel,bench_scan_out_low_after_shift,8
@@ -38,18 +38,18 @@ grebe_channel,bench_scan_shift_cycles,300
 grebe_channel,bench_starvation_read_latency_max,1280
 grebe_channel,bench_window_end_ns,22854
 grebe_channel,bench_window_start_ns,3877.5
-grebe_channel,cell_area_um2,10962.8
-grebe_channel,core_area_um2,17860.5
+grebe_channel,cell_area_um2,11199.9
+grebe_channel,core_area_um2,18065.2
 grebe_channel,die_area_um2,18271.1
 grebe_channel,excepted_endpoints,0
 grebe_channel,exceptions,4
-grebe_channel,hold_slack_ns,0.00747
+grebe_channel,hold_slack_ns,0.004639
 grebe_channel,period_ns,0.8889
-grebe_channel,power_mw,19.2575
-grebe_channel,setup_slack_ns,0.04129
-grebe_channel,synth_cells,65962
-grebe_channel,timed_endpoints,38992
-grebe_channel,wire_length_um,702098
+grebe_channel,power_mw,19.7815
+grebe_channel,setup_slack_ns,0.010701
+grebe_channel,synth_cells,66070
+grebe_channel,timed_endpoints,39448
+grebe_channel,wire_length_um,779409
 grebe_channel_power,bench_channel_issue_pct,80.59
 grebe_channel_power,bench_cycles,27269
 grebe_channel_power,bench_idle_latency_max,8
