@@ -1,8 +1,8 @@
 name,figure,value
-grebe,bench_channel_issue_pct,80.43
-grebe,bench_cycles,27341
+grebe,bench_channel_issue_pct,80.38
+grebe,bench_cycles,27349
 grebe,bench_idle_latency_max,8
-grebe,bench_scan_out_gating_cycles,27337
+grebe,bench_scan_out_gating_cycles,27345
 grebe,bench_scan_out_gating_misses,0
 grebe,bench_scan_out_gating_pclk_cycles,2428
 grebe,bench_scan_out_low_after_shift,8
@@ -12,19 +12,19 @@ grebe,bench_scan_shift_cycles,300
 grebe,bench_starvation_read_latency_max,1280
 grebe,bench_window_end_ns,22854
 grebe,bench_window_start_ns,3877.5
-grebe,cell_area_um2,5310.2
+grebe,cell_area_um2,5324.46
 grebe,core_area_um2,105305
 grebe,die_area_um2,106468
 grebe,excepted_endpoints,1054
 grebe,exceptions,18
-grebe,hold_slack_ns,0.008601
+grebe,hold_slack_ns,0.003409
 grebe,max_delays_ns,10.8889
 grebe,period_ns,0.8889
-grebe,power_mw,107.935
-grebe,setup_slack_ns,0.077053
+grebe,power_mw,110.95
+grebe,setup_slack_ns,0.050695
 grebe,synth_cells,32240
 grebe,timed_endpoints,30888
-grebe,wire_length_um,370513
+grebe,wire_length_um,370533
 grebe_channel,bench_channel_issue_pct,80.38
 grebe_channel,bench_cycles,27349
 grebe_channel,bench_idle_latency_max,8
