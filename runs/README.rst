@@ -391,6 +391,66 @@ this folder.
      - 0
      - 0
      - 5,340 at sign-off
+   * - 41
+     - f7dc12a, working tree, on release 2.1's core
+     - grebe_channel
+     - floorplan, stopped: utilization 58.4% against 57% within one point
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,434 at the floorplan, with the SRAMs
+   * - 41
+     - f7dc12a with the widened core, working tree
+     - grebe_channel
+     - detailed routing, routed check failed
+     - -6.1 routed (``phy_col_addr[5]``)
+     - -10.7
+     - +6.8 fast
+     - not read
+     - 0
+     - 11,801 with the SRAMs (flow report)
+   * - 41
+     - f7dc12a with the PHY registers at their pins, working tree
+     - grebe_channel
+     - detailed routing, routed check failed
+     - +8.9 routed
+     - 0
+     - +7.9 fast
+     - not read
+     - 3 (one SRAM pin)
+     - not read
+   * - 41
+     - f7dc12a with the PHY registers at their pins and the M5 pattern moved, working tree
+     - grebe_channel
+     - detailed routing, routed check failed
+     - -1.9 routed (``u_intake.room[0][2]``)
+     - -3.9
+     - +9.0 fast
+     - not read
+     - 0
+     - not read
+   * - 41
+     - 6e18dde, working tree
+     - grebe_channel
+     - GDS, views, whole sign-off S35 with ``--record``: SIGNOFF PASS
+     - +10.7 at sign-off (+1.4 in the routed check)
+     - 0
+     - +4.6 fast at sign-off (+6.9 in the routed check)
+     - not read
+     - 0
+     - 11,200 at sign-off
+   * - 41
+     - 6e18dde, working tree
+     - grebe
+     - GDS merged with the partition, whole sign-off S36 with ``--record``: SIGNOFF PASS
+     - +50.7 at sign-off (+39.6 in the routed check)
+     - 0
+     - +3.4 fast at sign-off (+9.7 in the routed check)
+     - not read
+     - 0
+     - 5,324 at sign-off
    * - 40
      - dd3573b, clean checkout and empty build folder, release bars (release 2.1)
      - grebe_channel
@@ -660,3 +720,4 @@ Records
 - ``38-release-2.0-signoff.rst`` (sign-off runs S23 to S25, release 2.0)
 - ``39-act-slot-repair.rst`` (sign-off runs S26 to S29, release 2.1)
 - ``40-blocked-bank-progress.rst`` (sign-off runs S30 to S34, release 2.1)
+- ``41-budget-across-turns.rst`` (sign-off runs S35 and S36, release 2.2)
