@@ -4155,6 +4155,7 @@ module grebe_tb;
   localparam int TURN_CHANNEL = 2;
   localparam int TURN_BANK = 4;
   localparam int TURN_CHAIN_ROW = 'h32c;
+  localparam int TURN_BLOCKED_ROW = 'h45b;
   localparam int TURN_LEAD_CYCLES = 1512;
   localparam int TURN_ACCEPT_LIMIT_CYCLES = 2000;
   localparam int TURN_LIMIT_CYCLES = 4000;
@@ -4173,11 +4174,21 @@ module grebe_tb;
   logic   turn_last_write;
   logic   turn_seen_column;
 
+  // X's row closed unused and the chain's row opened again for the other direction
+  logic   turn_write;
+  logic   turn_blocked_open;
+  logic   turn_chain_reopen;
+  longint turn_reopen_columns;
+
   initial begin
     turn_row_activates = 0;
     turn_runs = '{0, 0};
     turn_last_write = 1'b0;
     turn_seen_column = 1'b0;
+    turn_write = 1'b1;
+    turn_blocked_open = 1'b0;
+    turn_chain_reopen = 1'b0;
+    turn_reopen_columns = 0;
   end
 
   always @(posedge clk) begin
@@ -4185,6 +4196,23 @@ module grebe_tb;
         && phy_row_bank[4*TURN_CHANNEL +: 4] == 4'(TURN_BANK)
         && phy_row_addr[16*TURN_CHANNEL +: 16] == 16'(TURN_CHAIN_ROW)) begin
       turn_row_activates++;
+    end
+    if (armed && phy_row_valid[TURN_CHANNEL] && phy_row_cmd[2*TURN_CHANNEL +: 2] == CMD_ACT
+        && phy_row_bank[4*TURN_CHANNEL +: 4] == 4'(TURN_BANK)) begin
+      if (phy_row_addr[16*TURN_CHANNEL +: 16] == 16'(TURN_BLOCKED_ROW)) begin
+        turn_blocked_open = 1'b1;
+        turn_chain_reopen = 1'b0;
+      end else if (phy_row_addr[16*TURN_CHANNEL +: 16] == 16'(TURN_CHAIN_ROW)) begin
+        turn_chain_reopen = turn_blocked_open;
+      end else begin
+        turn_blocked_open = 1'b0;
+        turn_chain_reopen = 1'b0;
+      end
+    end
+    if (armed && phy_col_valid[TURN_CHANNEL] && phy_col_bank[4*TURN_CHANNEL +: 4] == 4'(TURN_BANK)) begin
+      if (turn_chain_reopen && phy_col_write[TURN_CHANNEL] != turn_write) turn_reopen_columns++;
+      turn_blocked_open = 1'b0;
+      turn_chain_reopen = 1'b0;
     end
     if (armed && phy_col_valid[TURN_CHANNEL]) begin
       if (!turn_seen_column || phy_col_write[TURN_CHANNEL] != turn_last_write) begin
@@ -4208,7 +4236,7 @@ module grebe_tb;
     else send_read(address_of(TURN_CHANNEL, bank_group, bank, row, column), id);
   endtask
 
-  task automatic chain_turn_case(logic write);
+  task automatic chain_turn_case(logic write, string part, int limit, output longint reopened);
     logic [9:0] filler_ids [$];
     logic [9:0] other_ids [$];
     logic       traffic_on;
@@ -4228,17 +4256,16 @@ module grebe_tb;
     longint     activates_before;
     longint     precharges_before;
     longint     reopens_before;
+    longint     reopened_before;
     longint     runs_before;
     longint     reopens;
     longint     runs;
     int         age;
     int         groups [3];
     string      kind;
-    string      part;
     string      figures;
     kind = direction(write);
-    part = "chain turn";
-    if (!write) part = "read chain turn";
+    turn_write = write;
     age = 16 * int'(shadow[REG_SCHED2 >> 2][7:0]);
 
     // IDs from 0x200 up, in the chain's direction without the buckets of IDs 5, 6 and 7
@@ -4265,6 +4292,7 @@ module grebe_tb;
     activates_before = activates[TURN_CHANNEL][TURN_BANK];
     precharges_before = precharges[TURN_CHANNEL][TURN_BANK];
     reopens_before = turn_row_activates;
+    reopened_before = turn_reopen_columns;
     runs_before = turn_runs[write];
     accepted = -1;
     traffic_on = 1'b1;
@@ -4297,7 +4325,7 @@ module grebe_tb;
       begin
         wait_cycles(TURN_LEAD_CYCLES);
         sent = cycle;
-        turn_send(write, 1, 0, 'h45b, 9, TURN_BLOCKED_ID);
+        turn_send(write, 1, 0, TURN_BLOCKED_ROW, 9, TURN_BLOCKED_ID);
         while (last_handshake[write][TURN_BLOCKED_ID] < sent
                && cycle - sent <= TURN_ACCEPT_LIMIT_CYCLES) begin
           @(posedge clk);
@@ -4308,9 +4336,10 @@ module grebe_tb;
           activates_before = activates[TURN_CHANNEL][TURN_BANK];
           precharges_before = precharges[TURN_CHANNEL][TURN_BANK];
           reopens_before = turn_row_activates;
-                runs_before = turn_runs[write];
+          reopened_before = turn_reopen_columns;
+          runs_before = turn_runs[write];
           while (last_line_done[write][TURN_BLOCKED_ID] <= accepted
-                 && cycle - accepted <= TURN_LIMIT_CYCLES) begin
+                 && cycle - accepted <= limit) begin
             @(posedge clk);
           end
         end
@@ -4322,19 +4351,20 @@ module grebe_tb;
     chain_finished = lines_done[write][TURN_CHAIN_ID] - chain_at_handshake;
     reopens = turn_row_activates - reopens_before;
     runs = turn_runs[write] - runs_before;
-    figures = $sformatf("%0d %ss of ID 0x%h to row 0x%0h finished over %0d runs of %s and bank %0d of channel %0d took %0d PRE and %0d ACT, %0d of them to row 0x%0h",
+    reopened = turn_reopen_columns - reopened_before;
+    figures = $sformatf("%0d %ss of ID 0x%h to row 0x%0h finished over %0d runs of %s and bank %0d of channel %0d took %0d PRE and %0d ACT, %0d of them to row 0x%0h, %0d of those for a %s after row 0x%0h had closed unused",
                         chain_finished, kind, TURN_CHAIN_ID, TURN_CHAIN_ROW, runs,
                         write ? "WR" : "RD", TURN_BANK, TURN_CHANNEL,
                         precharges[TURN_CHANNEL][TURN_BANK] - precharges_before,
                         activates[TURN_CHANNEL][TURN_BANK] - activates_before, reopens,
-                        TURN_CHAIN_ROW);
+                        TURN_CHAIN_ROW, reopened, write ? "RD" : "WR", TURN_BLOCKED_ROW);
     if (accepted < 0) begin
       fail("setup", $sformatf("the %s of ID 0x%h was not accepted within %0d cycles beside the chain of ID 0x%h",
                               kind, TURN_BLOCKED_ID, TURN_ACCEPT_LIMIT_CYCLES, TURN_CHAIN_ID));
     end else if (done <= accepted) begin
-      fail("progress", $sformatf("the %s of ID 0x%h to row 0x45b of bank %0d of channel %0d unfinished %0d cycles after its handshake at cycle %0d, while %s",
-                                 kind, TURN_BLOCKED_ID, TURN_BANK, TURN_CHANNEL,
-                                 TURN_LIMIT_CYCLES, accepted, figures));
+      fail("progress", $sformatf("the %s of ID 0x%h to row 0x%0h of bank %0d of channel %0d unfinished %0d cycles after its handshake at cycle %0d, while %s",
+                                 kind, TURN_BLOCKED_ID, TURN_BLOCKED_ROW, TURN_BANK, TURN_CHANNEL,
+                                 limit, accepted, figures));
     end else begin
       $display("%s: the %s of ID 0x%h finished %0d cycles after its handshake at a starvation age of %0d cycles, while %s",
                part, kind, TURN_BLOCKED_ID, done - accepted, age, figures);
@@ -4348,9 +4378,10 @@ module grebe_tb;
 
   // the write chain at the reset values of every register but CTRL
   task automatic run_chain_turn();
+    longint reopened;
     watchdog_cycles = cycle + 20000;
     start_scheduler(default_timing(), 1'b0, 0, 1'b0, 1'b0);
-    chain_turn_case(1'b1);
+    chain_turn_case(1'b1, "chain turn", TURN_LIMIT_CYCLES, reopened);
   endtask
 
   // The read chain with tRTP at 11, a read batch of 256 commands and write watermarks of
@@ -4362,13 +4393,47 @@ module grebe_tb;
 
   task automatic run_read_chain_turn();
     timing_t set;
+    longint  reopened;
     watchdog_cycles = cycle + 20000;
     set = default_timing();
     set.t_rtp = 16'(READ_TURN_T_RTP);
     register_write(REG_SCHED0, 32'h0000_0104);
     register_write(REG_SCHED1, 32'h0100_0100);
     start_scheduler(set, 1'b0, 0, 1'b0, 1'b0);
-    chain_turn_case(1'b0);
+    chain_turn_case(1'b0, "read chain turn", TURN_LIMIT_CYCLES, reopened);
+  endtask
+
+  // chain_owner: the write chain with a write batch of 267 commands at tRCD 63, so that a
+  // batch can open bank 4 for X and end before X's first WR. With the fillers between
+  // its WR, the chain's 16 lines take about 216 commands of a batch that begins on row
+  // 0x32c, and the PRE and ACT for X about 18 more. The batch then reaches its length
+  // about 40 cycles into tRCD, which is set to its largest value to widen that window.
+  // The read batch that follows opens row 0x32c again, and the next write batch must
+  // give the chain no lines, so that X gets its PRE, ACT and WR there. If it gave the
+  // chain another 16 lines, every write batch would end in the same place.
+  //
+  // The bound of chain_turn holds. A write batch lasts about 360 cycles with its row
+  // commands and a read batch about 110 at this tRCD. X enters the window within one
+  // batch pair (470 cycles) and reaches its age 1,024 cycles later. The older chain
+  // lines need at most three more batch pairs (1,410), one pair opens the bank for X
+  // and row 0x32c again (470), and X then needs about 100 cycles. That is about 3,500
+  // cycles, within the 4,000 allowed.
+  localparam int OWNER_WRITE_BATCH = 267;
+  localparam int OWNER_T_RCD = 63;
+
+  task automatic run_chain_owner();
+    timing_t set;
+    longint  reopened;
+    watchdog_cycles = cycle + 20000;
+    set = default_timing();
+    set.t_rcd = 16'(OWNER_T_RCD);
+    register_write(REG_SCHED1, {6'd0, 10'd768, 6'd0, 10'(OWNER_WRITE_BATCH)});
+    start_scheduler(set, 1'b0, 0, 1'b0, 1'b0);
+    chain_turn_case(1'b1, "chain owner", TURN_LIMIT_CYCLES, reopened);
+    if (reopened == 0) begin
+      fail("setup", $sformatf("no batch of the other direction opened row 0x%0h of bank %0d again for a RD after row 0x%0h had closed without the WR of ID 0x%h",
+                              TURN_CHAIN_ROW, TURN_BANK, TURN_BLOCKED_ROW, TURN_BLOCKED_ID));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -4773,6 +4838,8 @@ module grebe_tb;
         run_chain_turn();
         start_over();
         run_read_chain_turn();
+        start_over();
+        run_chain_owner();
       end
       "refresh_modes": begin
         run_refresh_modes();
