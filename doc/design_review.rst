@@ -213,8 +213,8 @@ records, not in this table.
        used up, timed-out hits no longer hold the row or take column
        commands there, and the bank is precharged for the timed-out write
        once its started lines have finished.
-     - ``+test=starvation``, parts ``chain_hold``, ``chain_turn`` and
-       ``read_chain_turn``
+     - ``+test=starvation``, parts ``chain_hold``, ``chain_turn``,
+       ``read_chain_turn`` and ``chain_owner``
    * - T4
      - minor
      - At read and write batches of 4 commands, or at tRAS 110 and tRP 63,

@@ -148,6 +148,24 @@ chain's row again between the blocked line's handshake and its completion.
 The rule that such a batch leaves the chain no lines is therefore not
 reached by these parts, and S36's mutant 92 below shows it.
 
+e4865ab adds ``chain_owner``, which takes the traffic of ``chain_turn`` at
+tRCD 63 and a write batch of 267 commands, so that a write batch spends the
+chain's 16 lines, opens the bank for X and ends inside tRCD, and the read
+batch opens row 0x32c again. With the owner flags of every bank held at both
+directions, in a copy of the window built outside the repository, it
+fails::
+
+    BENCH FAIL progress, cycle 66237: the write of ID 0x007 to row 0x45b of bank 4 of channel 2 unfinished 4000 cycles after its handshake at cycle 62235, while 151 writes of ID 0x005 to row 0x32c finished over 10 runs of WR and bank 4 of channel 2 took 17 PRE and 16 ACT, 9 of them to row 0x32c, 7 of those for a RD after row 0x45b had closed unused
+
+and on the RTL it passes, with one such reopening of row 0x32c before X
+finishes after 1,610 cycles. The case is reached only at write batches of
+264 to 268 commands at tRCD 63 and of 266 and 267 at tRCD 61, and the part
+fails its own check that the case happened outside that band (tb/README.rst,
+Weaknesses). S38 ran the partition's ``bench`` and ``gatesim`` with it
+(``--only``): 15 of 15 and 24 of 24 items passed, the part reached the case
+at gate level from every start (X finished after 1,617 to 1,628 cycles, with
+one reopening of row 0x32c), and the bench took 45.0 s of simulation.
+
 Sign-off
 --------
 
@@ -223,8 +241,17 @@ checks that differ from flat timing by more than 10 ps (worst +92.1 ps setup
 at ``phy_row_cmd[7]`` and +105.3 ps hold at ``scan_in[24]``, slow), against
 1,816 in run 38. They were not analysed again.
 
+S37 then ran the partition's ``bench`` and ``gatesim`` again with the two
+new parts (``--only``, so SIGNOFF PARTIAL): 15 of 15 and 24 of 24 items
+passed, and the bench took 43.7 s of simulation, over the command's advice
+of 40 s. At gate level from every start the parts pass with figures a few
+cycles apart from the RTL's::
+
+    chain turn: the write of ID 0x007 finished 1312 cycles after its handshake at a starvation age of 512 cycles, while 47 writes of ID 0x005 to row 0x32c finished over 3 runs of WR and bank 4 of channel 2 took 3 PRE and 3 ACT, 2 of them to row 0x32c
+    read chain turn: the read of ID 0x007 finished 1179 cycles after its handshake at a starvation age of 512 cycles, while 42 reads of ID 0x005 to row 0x32c finished over 3 runs of RD and bank 4 of channel 2 took 2 PRE and 2 ACT, 1 of them to row 0x32c
+
 Not done in this run: the release run of release 2.2 from a clean checkout
-(``make signoff SIGNOFF_FLAGS=--release``), the partition's gate-level runs
-of the two new parts, a test that reaches the budget's owner rule (mutant
-92), a complete CI run on release 2.2, directed tests of the two pipeline
+(``make signoff SIGNOFF_FLAGS=--release``), a mutation run with
+``chain_owner`` in the bench, the owner rule in the read direction, a
+complete CI run on release 2.2, directed tests of the two pipeline
 model counterexamples, and design review T4.
